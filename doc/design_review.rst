@@ -1,0 +1,217 @@
+==========================================
+Ochre-HRC cipher block: design review
+==========================================
+
+The architecture of ``hrc_cipher`` was checked before design work by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Each row below is a case that broke the
+architecture as first planned, with its severity, the fix now in
+*Ochre-HRC cipher block: specification* and *Ochre-HRC cipher block:
+interface*, and the test or run that covers it. Rows R1 to R11 come from
+the first reading and S1 to S5 from a second one.
+
+1. Findings
+===========
+
+Testbench runs are named by their plusarg (``test=NAME``). A row stays
+open until its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - RU1 computes round 10 at the slow corner. With the loop select and
+       a round-10 bypass mux in the loop, xor2_1 at about 0.3 ns a level,
+       0.39 ns scan setup and 0.45 ns clock-to-output, the round path
+       comes to 7.5 ns against 7.142 ns.
+     - high
+     - The round-10 bypass leaves the loop (round key 10 stored as
+       MixColumns(K10), InvMixColumns on the exit block). MixColumns and
+       the key add form one XOR network with the S-box output layer. The
+       budget is restated as 5.78 ns of logic and wire, and the fallback
+       S-box order is fixed (lower-depth tower field, then a synthesized
+       table), its count going into the ``ROUND_UNITS`` choice.
+     - First placed timing at the slow corner with scan flops, clock
+       gates, OCV and uncertainty (run record). ``test=kat``.
+   * - R2
+     - An early frame start at word 600 of a 1,024-word frame flushes
+       FIFO 0 while a block of the old sequence is in the loop. It lands
+       in the empty FIFO, every later word is one block late, and later
+       frames raise no error. The frame-start word is already accepted
+       and needs a block that is 15 to 25 cycles away.
+     - high
+     - Blocks in flight at a flush are dropped at the FIFO write with
+       their entries returned (drop count, see S1). The first frame start
+       after an error is held in the input register until its keystream
+       is in the prefetch registers.
+     - ``test=align``, checked word by word against the model.
+   * - R3
+     - Stream 1 is disabled for re-keying while stream 0 runs. Its
+       keystream word counts as zero, so ``dn0`` carries the upstream word
+       XOR stream 0's word, the decrypted content, until the next frame
+       start after re-enabling.
+     - high
+     - Output rule: zero data on a link whose stream is not running while
+       stream 0 is.
+     - ``test=rekey`` (disable and re-key each downstream stream in
+       mid-frame).
+   * - R4
+     - (a) The fuse answers slowly, load keys expands with a partly
+       loaded constant and sets keys valid, and the entry stage later
+       uses the full constant. (b) A new session key written to a running
+       stream mixes the new round-0 key with the old rounds.
+     - high
+     - The key expander stores the round-0 key with the round keys. Load
+       keys is refused until the constant is loaded. Key, IV, counter and
+       load-keys writes to an enabled stream, and key writes during the
+       stream's expansion, are refused and flagged.
+     - ``test=regs`` (slow fuse bus, early load keys, writes to a running
+       stream), ``test=rekey``.
+   * - R5
+     - Frame length 8, frame N carries 10 words. The counter moves to N+1
+       at word 8, the frame start comes at word 10, and a restart on the
+       next frame number gives N+2 while the source starts N+1. Later
+       frames raise no error.
+     - high
+     - A word past the frame length without a frame start is an
+       alignment error. After an error the next frame number is one more
+       than that of the last frame start accepted.
+     - ``test=align`` (frames one word short and two words long, then
+       correct frames), ``test=frames``.
+   * - R6
+     - Stream 1 is enabled at cycle T during traffic. Its zero keystream
+       counts as available, so a frame start accepted at T+1 starts its
+       frame, while block 0 reaches the prefetch register at T+17 to
+       T+24.
+     - high
+     - An enabled stream waits until its block 0 is in the prefetch
+       register and runs from the next frame start.
+     - ``test=rekey`` (enable in each of the 24 cycles before a frame
+       start).
+   * - R7
+     - One round unit is about 4,700 cells. A 2-unit count above about
+       33,400 picks 1 unit (4.27 bits a cycle per stream, below the 8.0
+       goal), and one below about 28,600 picks 3 units, which four
+       single-port macros cannot feed.
+     - medium
+     - None to the rule, which is part of the block's requirements (1 to
+       3 units accepted with their rates). The S-box is fixed first, the
+       RTL supports 1 to 3 units with a flop cache for the third unit's
+       keys, and the throughput goal is restated for another count.
+     - Synthesized count of each value in the specification, section 9
+       (pending). ``test=workload`` at the chosen value.
+   * - R8
+     - ``reg_rst_n`` asserts 0.1 ns before the core samples a write. The
+       front end's address and data flops clear inside the core's setup
+       window and a wrong register is written.
+     - medium
+     - Only request and acknowledge state is reset. The holding registers
+       on both sides have no reset. Each reset has a minimum length,
+       derived in both clocks.
+     - ``test=resets`` (each reset in each cycle of a register transfer,
+       alone and together, at the minimum length).
+   * - R9
+     - A 90 um key band's mouth carries about 287 wires on Metal3 and
+       Metal5 only (77% of the tracks), FIFO 1's band would be at 58%
+       density, and DIN and BM need 1.05 ns of hold at the slow corner
+       against 0.39 ns flop clock-to-output.
+     - medium
+     - Bands of 130 um (west column 885 um, east 735 um of 836 um). Early
+       macro clocks, or about 1,500 hold delay cells, budgeted.
+     - First placement's congestion map and band density (run record).
+       Hold slack at both corners after the clock tree.
+   * - R10
+     - A stream needs ceil(L/4) blocks for an L-word frame. L = 41 gives
+       7.95 bits a cycle and L = 10 gives 7.1.
+     - medium
+     - The specification states that the 8-bit rate holds for frames of
+       at least 45 words or of a multiple of 4 words, and the workload
+       uses such frames.
+     - ``test=workload`` (``FIGURE stream_bits_per_cycle``),
+       ``test=frames`` (short frames, function only).
+   * - R11
+     - After normal operation ``test_mode`` and ``scan_en`` are raised,
+       and about 560 shift clocks bring the fuse constant and the session
+       keys out on ``scan_out``.
+     - medium
+     - The fuse loader is idle in test mode. The integration rule requires
+       the chip's test controller to reset the block on entry to test.
+       The weakness is listed in the specification, section 6.3.
+     - Scan shift simulation, which also checks that ``fuse_req`` stays
+       low in test mode. ``test=testmode``.
+   * - S1
+     - Two flushes within one pass of the loop, for example an early frame
+       start followed a few cycles later by another, or a disable just
+       after an alignment error. A one-bit epoch toggles twice, blocks
+       issued before the first flush carry the current epoch again and
+       are written, and the stream runs blocks late with no error.
+     - high
+     - No epoch bit. Each stream counts its blocks in flight, a flush sets
+       its drop count to that number, and exiting blocks of the stream are
+       dropped while the count is not zero. Any number of flushes stays
+       correct.
+     - ``test=align`` (early frame starts in consecutive cycles),
+       ``test=rekey`` (disable and re-enable within a few cycles).
+   * - S2
+     - The frame length is rewritten while streams run. The FIFOs hold
+       keystream laid out for the old length, so the first frames after
+       the change use blocks of the wrong frame and data numbers, and no
+       error is raised.
+     - high
+     - ``FRAME_LEN`` writes are refused, and flagged in ``GSTATUS``,
+       while any stream is enabled. A length of 0 is refused too.
+     - ``test=regs``, ``test=frames``.
+   * - S3
+     - An early frame start returns the streams to waiting after the
+       frame-start word has been accepted. They run from the following
+       frame start with the number one more than the last one accepted,
+       while the source is one frame further, so the frame numbers stay
+       one behind with no error.
+     - high
+     - The first frame start after an error, the early one included, is
+       held in the input register until block 0 of every stream that was
+       running (and is still enabled) is in its prefetch register. Those
+       streams run from it.
+     - ``test=align``.
+   * - S4
+     - ``up_ready`` looks only at the input register and the skid
+       buffers. A word accepted while a running stream's prefetch
+       register is empty (after a frame start, or with a FIFO running low
+       on short frames) waits for keystream, and its latency exceeds 5
+       cycles.
+     - medium
+     - ``up_ready`` also requires an unclaimed keystream word of every
+       running stream in its prefetch register. The input-register hold
+       is kept only for the frame start after an error, so the latency is
+       4 cycles for every other word.
+     - ``test=stalls`` (random sink stalls and short frames, latency of
+       every word), ``test=workload`` (``FIGURE latency_cycles``).
+   * - S5
+     - The reset on entry to test clears the flops, but the macros keep
+       their round keys. A capture cycle in test mode loads the last macro
+       output into a capture register, which scan then shifts out, and
+       the front end's write-data holding register, which has no reset,
+       keeps the last key word written.
+     - medium
+     - Every macro is held idle whenever ``test_mode`` is 1, in capture as
+       well as in shift. The capture registers are cleared by the core
+       reset and load only in the cycle after a read. The write-data
+       holding register is cleared after each completed write.
+     - ``test=testmode``, scan shift simulation.
+
+2. Checked and found sound
+==========================
+
+The engine rate (8.53 bits a cycle per stream at 2 units), the key-read
+pipeline against the 5.29 ns macro clock-to-output (about 1 ns of
+margin), the idle cycles around ``A_BIST_EN``, the outline, utilization
+and macro-column fit, the 4-cycle latency, and a sheet estimate of the
+grid were worked through and raised no failing case. The derivations are
+in the specification, section 8.
