@@ -1,0 +1,116 @@
+// ----------------------------------------------------------------------
+// hrc_sram_64x64.sv     64x64 macro with capture register and BIST compare
+// ----------------------------------------------------------------------
+
+module hrc_sram_64x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        men,
+  input  logic        wen,
+  input  logic [5:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [2:0]  bist_pattern,
+  input  logic        bist_compare,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic [63:0] macro_dout;
+  logic [63:0] background;
+  logic [63:0] pattern_data;
+  logic        macro_men;
+  logic        macro_bist_men;
+  logic        mismatch;
+  logic        read_issued;
+  logic        capture_clk;
+  logic        in_range;
+
+  // Held idle in test mode, in shift and capture alike
+  assign macro_men = men & ~test_mode;
+
+  // The controller sweeps 256 words, so this macro takes only the lowest 64
+  assign in_range       = (bist_addr[7:6] == 2'b00);
+  assign macro_bist_men = bist_men & in_range & ~test_mode;
+
+  // BIST data background
+  always_comb begin
+    case (bist_pattern[1:0])
+      2'd0:    background = '0;
+      2'd1:    background = {32{2'b01}};
+      2'd2:    background = {16{4'b0011}};
+      default: background = {8{8'b0000_1111}};
+    endcase
+  end
+
+  assign pattern_data = background ^ {64{bist_pattern[2]}};
+
+  // Macro
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (macro_men),
+    .A_WEN       (wen),
+    .A_REN       (~wen),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (macro_bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr[5:0]),
+    .A_BIST_DIN  (pattern_data),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // Capture register
+  // The output is 5.2 ns late at the slow corner, so it is registered here before any logic.
+  // It loads only after a read and clears on reset, so no key material stays in it for scan.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= (macro_men & ~wen) | (macro_bist_men & bist_en & bist_ren);
+    end
+  end
+
+  hrc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
+    end
+  end
+
+  // BIST compare
+  // In a compare cycle the pattern lines carry the expected data of the read two cycles earlier.
+  assign mismatch = |(rdata ^ pattern_data);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist_compare && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
