@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------
+# Makefile     build flow of hrc_cipher
+# ----------------------------------------------------------------------
+
+include flow/settings.mk
+
+SHELL           := /bin/bash
+export FLOW_DIR ?= build/flow
+FLOW            := $(FLOW_DIR)
+LOGS            := $(FLOW)/logs
+REPORTS         := $(FLOW)/reports
+PYTHON          ?= python3
+PYTHON_EXE      ?= python3
+OPENROAD        := openroad -threads $(THREADS) -no_init -no_splash -exit
+TIMED            = /usr/bin/time -f "%e s, %M kB" -o $(LOGS)/$(basename $(notdir $@)).time
+
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: synth scan floorplan pdn gpl dpl place ci-flow check-floorplan early clean-flow
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+synth:     $(FLOW)/1_synth.v
+scan:      $(FLOW)/2_scan.odb
+floorplan: $(FLOW)/3_floorplan.odb
+pdn:       $(FLOW)/4_pdn.odb
+gpl:       $(FLOW)/5_gpl.odb
+dpl:       $(FLOW)/6_dpl.odb
+place:     dpl check-floorplan
+
+$(FLOW) $(LOGS) $(REPORTS):
+	mkdir -p $@
+
+$(FLOW)/1_synth.v: $(RTL_FILES) flow/1_synth.tcl $(ABC_SCRIPT) flow/settings.mk | $(LOGS) $(REPORTS)
+	$(TIMED) yosys -q -l $(LOGS)/1_synth.log -c flow/1_synth.tcl
+	$(PYTHON) scripts/count_cells.py $(REPORTS)/1_synth_cells.txt | tee $(REPORTS)/1_synth_count.txt
+
+$(FLOW)/2_scan.odb: $(FLOW)/1_synth.v flow/2_scan.tcl flow/common.tcl
+	$(TIMED) $(OPENROAD) -log $(LOGS)/2_scan.log flow/2_scan.tcl
+
+$(FLOW)/3_floorplan.odb: $(FLOW)/2_scan.odb flow/3_floorplan.tcl flow/common.tcl
+	$(TIMED) $(OPENROAD) -log $(LOGS)/3_floorplan.log flow/3_floorplan.tcl
+
+$(FLOW)/4_pdn.odb: $(FLOW)/3_floorplan.odb flow/4_pdn.tcl flow/common.tcl
+	$(TIMED) $(OPENROAD) -log $(LOGS)/4_pdn.log flow/4_pdn.tcl
+
+$(FLOW)/5_gpl.odb: $(FLOW)/4_pdn.odb flow/5_gpl.tcl flow/common.tcl constraints/func.sdc
+	$(TIMED) $(OPENROAD) -log $(LOGS)/5_gpl.log flow/5_gpl.tcl
+
+$(FLOW)/6_dpl.odb: $(FLOW)/5_gpl.odb flow/6_dpl.tcl flow/common.tcl constraints/func.sdc scripts/layout_image.py
+	$(TIMED) $(OPENROAD) -log $(LOGS)/6_dpl.log flow/6_dpl.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW)/6_dpl.def $(FLOW)/6_dpl.png $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+FLOORPLAN_DB ?= $(FLOW)/6_dpl.odb
+EARLY_DB     ?= $(FLOW)/6_dpl.odb
+
+check-floorplan: $(FLOORPLAN_DB)
+	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_DB)
+
+early: $(EARLY_DB)
+	signoff run signoff/hrc_cipher.toml --early $(EARLY_DB) --out build/signoff-early
+
+ci-flow: gpl
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW)/5_gpl.odb
+	$(MAKE) early EARLY_DB=$(FLOW)/5_gpl.odb
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# ----------------------------------------------------------------------
+# Later stages and own checks
+# ----------------------------------------------------------------------
+
+-include flow/backend.mk
+include flow/checks.mk
+include flow/power.mk
+
+# ----------------------------------------------------------------------
+# Model and continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: model-test cases signoff-ci ci
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+signoff-ci:
+	signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+ci: model-test signoff-ci ci-flow

@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------
+# 5_gpl.tcl     global placement and scan stitching
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+read_checkpoint 4_pdn
+read_flow_constraints
+set_wire_estimates
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# A flop's domain is the clock port behind its clock pin, traced back
+# through clock gates and buffers.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port ni $::env(SCAN_CLOCKS)} { error "scan: [$inst getName] is clocked from '$port'" }
+    dict lappend domains $port $inst
+}
+
+# Flops are ordered along vertical strips, up one strip and down the next,
+# and each chain takes a run of that path.
+proc snake {flops} {
+    set strip [expr {round($::env(SCAN_STRIP) * $::dbu)}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $strip}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# A synchronizer's first stage may sit inside a chain, never at its end.
+proc settle_end {chain} {
+    set last [expr {[llength $chain] - 1}]
+    while {$last > 0 && [string match $::env(SYNC_FIRST) [[lindex $chain $last] getName]]} {
+        set chain [lreplace $chain $last-1 $last [lindex $chain $last] [lindex $chain $last-1]]
+        incr last -1
+    }
+    return $chain
+}
+
+set register_chains 1
+set core_chains [expr {$::env(SCAN_CHAINS) - $register_chains}]
+set chains [list [settle_end [snake [dict get $domains reg_clk]]]]
+set core_path [snake [dict get $domains clk]]
+set core_count [llength $core_path]
+for {set index 0} {$index < $core_chains} {incr index} {
+    set first [expr {$index * $core_count / $core_chains}]
+    set last  [expr {($index + 1) * $core_count / $core_chains - 1}]
+    lappend chains [settle_end [lrange $core_path $first $last]]
+}
+
+# Port names keep the escaped brackets of the netlist.
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {[$bterm getNet] eq "NULL"} { $bterm connect [odb::dbNet_create $block $name] }
+    return [$bterm getNet]
+}
+
+# scan_out leaves its tie cell and joins the last flop's output
+proc drive_port {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old eq "NULL" || $old eq $net || [llength [$old getBTerms]]} return
+    foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} return
+    }
+    foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+    }
+    odb::dbNet_destroy $old
+}
+
+set report [open $reports/5_gpl_scan_chains.txt w]
+puts $report [format "%-6s %-8s %7s  %s" chain clock flops "last flop"]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    set previous [port_net [format {scan_in\[%d\]} $index]]
+    foreach inst $chain {
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    drive_port [format {scan_out\[%d\]} $index] $previous
+    set clock [clock_port [[lindex $chain 0] findITerm CLK]]
+    puts $report [format "%-6d %-8s %7d  %s" $index $clock [llength $chain] [[lindex $chain end] getName]]
+}
+close $report
+puts [exec cat $reports/5_gpl_scan_chains.txt]
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $flow_dir/5_gpl.odb

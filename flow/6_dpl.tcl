@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# 6_dpl.tcl     detailed placement and placed timing
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+read_checkpoint 5_gpl
+read_flow_constraints
+set_wire_estimates
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+
+# ----------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $flow_dir/6_dpl.odb
+write_def $flow_dir/6_dpl.def
+
+# ----------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -corner slow -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/6_dpl_worst_path.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/6_dpl_endpoints.txt
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/6_dpl_hold_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_dpl_electrical.txt
+
+set report [open $reports/6_dpl_timing.txt w]
+foreach {label value} [list \
+    "setup wns ns" [sta::worst_slack_cmd max] \
+    "setup tns ns" [sta::total_negative_slack_cmd max] \
+    "hold wns ns"  [sta::worst_slack_cmd min]] {
+    puts $report [format "%-24s %10.3f" $label [expr {$value * 1e9}]]
+}
+close $report
+puts [exec cat $reports/6_dpl_timing.txt]
+puts [exec head -80 $reports/6_dpl_worst_path.txt]
+
+# ----------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------
+
+# A global route on the legal placement; its guides are not kept.
+global_route -allow_congestion -congestion_report_file $reports/6_dpl_congestion.rpt -verbose
