@@ -531,17 +531,25 @@ unit and one below about 28,600 would pick 3 units. The RTL supports
 all three values. At 3 units the key cache of the third unit holds 3
 streams x 3 round keys x 128 bits, about 1,150 flops.
 
-The synthesized counts of the three values are listed below. They are
-pending: no synthesis of the full block has been run yet, and the counts
-are entered here as soon as each exists.
+The synthesized counts of the three values are listed below. Each is
+the full block after flat synthesis to the slow corner, before scan
+insertion, with ties and buffers included (make synth with
+``ROUND_UNITS`` set, run sweep of commit e166228).
 
 ============= ============================ ====================== ====================
 ROUND_UNITS   Rate per stream (bits/cycle) Cells (estimate)       Cells (synthesized)
 ============= ============================ ====================== ====================
-1             4.27                         about 26,000           not yet synthesized
-2             8.53                         about 31,000           not yet synthesized
-3             10.67                        about 37,000           not yet synthesized
+1             4.27                         about 26,000           22,485
+2             8.53                         about 31,000           25,561
+3             10.67                        about 37,000           30,887
 ============= ============================ ====================== ====================
+
+The count of 3 units is nearest 31,000, so ``ROUND_UNITS`` is 3. The
+throughput goal is restated for it as 10.67 bits a cycle per stream in
+steady state for frames of a multiple of 4 words. The goal of the
+specification's limits (at least 8.0) still applies. Without ties and
+buffers the counts are 20,245, 23,213 and 28,287, which leads to the
+same choice.
 
 10. Status
 ==========
