@@ -16,8 +16,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------
 
-# A BIST run holds bist_en high from start to result.
+# A BIST run holds bist_en high from start to result, in mission mode
+# with scan idle.
 set_case_analysis 1 [get_ports bist_en]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Drivers, loads and derates
@@ -93,12 +96,6 @@ set_output_delay {*}$core_edge -min 0.0 $core_test_out
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Reset release is resolved by the synchronizers, not by a hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# The test controls are left free here to cover their paths, and they only
-# change with both clocks stopped, so a wire bound is all they need.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-# Test controls settle long before the next clock edge.
-set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # ----------------------------------------------------------------------
 # Crossings between clk and reg_clk

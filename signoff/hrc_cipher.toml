@@ -47,6 +47,45 @@ stage  = "layout"
 reason = "flops become scan flops before the floorplan and the chains are stitched by placement, so scan_in and scan_out are wired only in the layout and scan_en selects the scan path"
 
 # ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.xfer_req", "u_reg_port.u_ack_sync.async_in"]
+reason = "four-phase handshake between reg_clk and clk: request and acknowledge are levels, each taken through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.xfer_we", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata"]
+reason = "held by the front end from before the request rises until the acknowledge has fallen, and sampled by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.xfer_rdata"]
+reason = "the core's read-data register is held while the acknowledge is high, and the front end samples it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.released"]
+modes  = ["func", "bist"]
+reason = "core reset asserts asynchronously and is released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_port_reset.meta", "u_port_reset.released"]
+modes  = ["func", "bist"]
+reason = "register-port reset asserts asynchronously and is released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the resets bypass their synchronizers and come straight from the ports, which the tester holds high while it shifts"
+
+# ----------------------------------------------------------------------
 # Test port budgets
 # ----------------------------------------------------------------------
 
