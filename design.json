@@ -46,7 +46,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "hrc_cipher_tb",
+    "files": [
+      "tb/hrc_aes_ref.sv",
+      "tb/hrc_fuse_bank.sv",
+      "tb/hrc_cipher_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/aes_kat.hex"
+    ],
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=kat",
+      "+test=regs",
+      "+test=resets",
+      "+test=align",
+      "+test=rekey",
+      "+test=bist",
+      "+test=testmode",
+      "+test=frames",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/hrc_model.py",
   "macros": [

@@ -510,12 +510,14 @@ low.
 8.3 Latency
 -----------
 
-A word accepted at edge T is offered on both links so that, with both
-sinks ready, it is taken at edge T+4. The latency is therefore 4 cycles,
-against a limit of 5. It is fixed for every word except a frame start
-held after an alignment error, which leaves when its keystream is ready.
-With a sink not ready, the word is taken on that link at the first later
-edge at which its ready is high.
+A word accepted at edge T is presented on both links from edge T+4
+(``dn<n>_valid`` high and the word on ``dn<n>_data`` after that edge), so
+with both sinks ready it is taken at edge T+5. The latency is the number
+of edges from acceptance to presentation, 4 cycles against a limit of 5.
+It is fixed for every word except a frame start held after an alignment
+error, which leaves when its keystream is ready. With a sink not ready,
+the word is taken on that link at the first later edge at which its
+ready is high.
 
 The throughput of each stream depends on ``ROUND_UNITS`` and the frame
 length, as derived in *Ochre-HRC cipher block: specification*, section

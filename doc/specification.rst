@@ -434,9 +434,11 @@ cycle over a steady window after the FIFOs have filled.
 8.6 Latency
 -----------
 
-A word accepted at edge T is taken by both sinks at edge T+4 (input,
-plaintext, transit and ciphertext registers), against a limit of 5, a
-margin of one cycle. Because ``up_ready`` requires the keystream to be in
+A word accepted at edge T is presented on both links from edge T+4,
+after the input, plaintext, transit and ciphertext registers and the
+output register of the skid buffer, and the sinks take it at edge T+5.
+The latency of 4 cycles is counted from acceptance to presentation,
+against a limit of 5. Because ``up_ready`` requires the keystream to be in
 the prefetch registers before a word is accepted, no accepted word waits
 for keystream, and the latency is the same for every word except the
 frame start held after an alignment error. The workload run prints
