@@ -620,6 +620,19 @@ Every register is a scan flop, on 8 chains. Chain 0 (``scan_in[0]`` to
 ``scan_out[0]``) holds the ``reg_clk`` domain, chains 1 to 7 the ``clk``
 domain. Shift runs with both clocks at 20 MHz.
 
+The test ports are timed with the budgets below, counted like the
+functional budgets from the mean clock arrival at the registers. In
+mission and BIST modes ``scan_in[0]`` and ``scan_out[0]`` are timed
+against ``reg_clk`` and the other test ports against ``clk``.
+
+=================================================== =========== =============== ================
+Ports                                               Modes       Input (max)     Output (max)
+=================================================== =========== =============== ================
+``scan_in``, ``scan_out``, ``bist_done``,           func, bist  2.9 ns          2.9 ns
+``bist_fail``
+Every clocked port, test and functional             shift       10 ns           10 ns
+=================================================== =========== =============== ================
+
 The macros keep round keys and keystream across a core reset, and the
 fuse constant and session keys stay in scan flops until a core reset. To
 keep them from the scan chains, ``rst_n`` and ``reg_rst_n`` must be

@@ -285,9 +285,13 @@ Each round unit is at most 300 um across.
 
 The macro inputs need up to 1.05 ns of hold at the slow corner (DIN and
 BM, 0.85 ns on ADDR) against about 0.46 ns clock-to-output of the driving
-flop. Either the macro clock pins are clocked earlier than the registers
-that drive them, which also gives the read path time, or about 1,500 pins
-take hold delay cells in the bands.
+flop. The macro clock pins are therefore clocked earlier than the
+registers that drive them, which also gives the read path time. They are
+taken off the register tree before it is built and joined near its root
+afterwards, so that they lead the registers by about 0.7 to 0.8 ns at the
+slow corner and 0.2 to 0.4 ns at the fast corner. The address and data
+paths into the macros give up that lead, which their slack of about 5 ns
+covers, and hold repair takes whatever remains.
 
 7.3 Layers and grid
 -------------------
@@ -490,17 +494,20 @@ governs and the grid is sized for it. Both loads are analysed.
 
 The DC limits of the technology LEF and the 70% figures are given below.
 Wire limits are per micron of width. The cut-layer figures are applied
-per square micron of cut, the stricter reading of the LEF.
+per cut, as the kit intends them. Read per square micron of cut, a
+minimum Via1 would carry 14 uA against 160 uA for a minimum Metal1 line
+of the same stack, which no kit intends. The stricter reading is still
+reported by the current-density check for information.
 
 ============== ================ ============ ==============================
-Layer          LEF limit        70%          Per cut at 70%
+Layer          LEF limit        70%          Per square micron reading
 ============== ================ ============ ==============================
 TopMetal2      16 mA/um         11.2 mA/um
-TopVia2        10               7            5.67 mA (0.9 um cut)
+TopVia2        10 mA a cut      7 mA         5.67 mA (0.9 um cut)
 TopMetal1      15 mA/um         10.5 mA/um
-TopVia1        1.4              0.98         0.17 mA (0.42 um cut)
+TopVia1        1.4 mA a cut     0.98 mA      0.17 mA (0.42 um cut)
 Metal5         2 mA/um          1.4 mA/um
-Via1 to Via4   0.4              0.28         0.010 mA (0.19 um cut)
+Via1 to Via4   0.4 mA a cut     0.28 mA      0.010 mA (0.19 um cut)
 Metal1         1 mA/um          0.7 mA/um
 ============== ================ ============ ==============================
 
@@ -509,9 +516,9 @@ for twice that share (46 mA), a TopMetal2 tap strap must be at least
 4.1 um wide, so straps of 5 um carry up to 56 mA without the wider
 spacing rule for TopMetal2, and each tap lands on TopMetal1 through at
 least 9 TopVia2 cuts. A 256x64 macro draws 10.6 mA at the BIST peak,
-which needs at least 62 TopVia1 cuts from TopMetal1 to its Metal5
-stripes, and about 1,050 Via4 cuts to its Metal4 pins under the stricter
-reading.
+which needs at least 11 TopVia1 cuts from TopMetal1 to its Metal5
+stripes and 38 Via4 cuts to its Metal4 pins (62 and about 1,050 under
+the stricter reading).
 
 A sheet estimate of the drop treats the two top layers as one sheet and
 each tap as a point source spreading into a half plane. With 10 um

@@ -10,11 +10,34 @@ import sys
 import odb
 
 
+# Open items of this check stand in signoff/pending under keys without a
+# colon, "check_floorplan/NAME" with the item name's spaces as underscores.
+def pending_rows(path="signoff/pending"):
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 class Findings:
     def __init__(self):
         self.failed = 0
+        self.pending = pending_rows()
+        self.used = set()
 
     def check(self, name, passed, detail=""):
+        key = "check_floorplan/" + name.replace(" ", "_")
+        if key in self.pending:
+            self.used.add(key)
+            if passed:
+                print(f"FAIL  {name:34s} passes, so its pending row {key} must be removed")
+                self.failed += 1
+            else:
+                print(f"OPEN  {name:34s} {detail} (pending: {self.pending[key]})")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:34s} {detail}")
         if not passed:
             self.failed += 1

@@ -323,8 +323,8 @@ def main():
         os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--peak", default="", help="peak_load.json, for the report")
     parser.add_argument("--load", choices=("peak", "workload"), default="peak")
-    parser.add_argument("--cut-reading", choices=("area", "cut"), default="area",
-                        help="cut-layer limit per um2 of cut (the specification's) or per cut")
+    parser.add_argument("--cut-reading", choices=("area", "cut"), default="cut",
+                        help="cut-layer limit per cut (the specification's) or per um2 of cut")
     args = parser.parse_args()
 
     run = Path(args.run)
