@@ -96,6 +96,22 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 signoff-ci:
-	signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 
 ci: model-test signoff-ci ci-flow
+
+# ----------------------------------------------------------------------
+# Sign-off of the routed block
+# ----------------------------------------------------------------------
+
+# Every check runs even after a failure; the target fails if any did.
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/hrc_cipher.toml -j 8 || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) dft-checks SCAN_NETLIST=$(FLOW)/final.odb BIST_NETLIST=$(FLOW)/final.odb \
+	    XCHECK_NETLIST=$(FLOW)/final.odb || status=1; \
+	$(MAKE) ir-em POWER_DB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) tm2-spacing POWER_GDS=$(FLOW)/final.gds || status=1; \
+	exit $$status

@@ -1,0 +1,88 @@
+# Ochre-HRC: HDCP 2.3 repeater cipher block
+
+`hrc_cipher` is the HDCP 2.3 repeater cipher of an automotive display
+serializer, in IHP SG13G2 at 140 MHz. It decrypts the upstream stream and
+re-encrypts every word for two downstream links, each stream under its own
+session key in AES-128 counter mode. One engine of three pipelined round units
+serves the three streams round-robin; round keys sit in four 64x64 SRAM macros
+and keystream in three FIFOs of two 256x64 macros each. The block is one flat
+level of about 37,000 cells (31,000 before timing buffers) and ten macros, with
+full scan, clock gating, memory BIST on every macro and a four-phase register
+port on its own clock.
+
+![Placed layout](runs/r02_placement.png)
+
+The picture shows the placement of run r02: macro columns west and east, the
+fuse-bank keep-out at the north-east corner, the engine in the middle.
+
+**Status: not signed off.** The design is through the flow listed below; the
+open items are in `signoff/pending` and in the table.
+
+## Targets and measured results
+
+Each figure names the run and commit that produced it; runs are described in
+`runs/runs.rst`.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Stream rate (workload, steady window) | >= 8.0 bits/cycle | 10.634 | sign-off bench, ce6b3de |
+| Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, ce6b3de |
+| Bench runs | 11 of 11 pass | 11 of 11 | sign-off bench, ca98ee8 |
+| Line / branch coverage | >= 90% / 90% | 99.3% / 98.7% | sign-off coverage, ce6b3de |
+| Mutants caught (all / control) | >= 85% / 70% | 93.3% / 85.0% | sign-off mutants, ce6b3de |
+| Synthesized cells (ROUND_UNITS = 3) | nearest 31,000 of 1 to 3 units | 30,887 | sweep, e166228 |
+| Utilization at floorplan | 46% | 46.1% | r02, 06e8edc |
+| Outline | 1.6:1 | 2488.80 x 1553.58 um (1.602:1) | r02, 06e8edc |
+| Keep-out, north-east | about 15% | 15.0% | r02, 06e8edc |
+| Setup, slow corner, after placement | within 5% of the period (-0.36 ns) | -0.135 ns (wire estimate of the tech LEF) | r02, 06e8edc |
+| Scan chains | 8, balanced within 5% | 8, 856 to 857 flops (0.1%), chain 0 of 88 `reg_clk` flops | r02, 06e8edc |
+| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings on r02, d82796d |
+
+Figures still missing or failing are listed under Open items.
+
+## Open items
+
+- Timing after the clock tree misses at the slow corner: the round path of
+  the engine (about 23 logic levels) is 0.76 ns short with the kit's
+  extraction RC, against 0.135 ns with the tech LEF's wire estimate at
+  placement.
+- 71 of 574 engine flops sit within 100 um of the west macro column
+  (floorplan check, listed in `signoff/pending`).
+- Routing, GDS and the full sign-off are in progress; their figures are not
+  in this table yet.
+
+## Use
+
+Test command (what CI runs):
+
+    make ci
+
+It runs the reference-model tests, `signoff run signoff/hrc_cipher.toml --only
+lock,design,bench,coverage,mutants`, and the flow through global placement with
+the floorplan and scan check and `signoff run --early` on the placed database.
+
+Other targets: `make synth`, `make place` (to detailed placement), `make cts`,
+`make grt`, `make drt`, `make gds` (clock tree to GDS), `make dft-checks` (scan
+shift, BIST and four-state simulations on a netlist), `make peak-load ir-em
+tm2-spacing` (grid checks), `make signoff`.
+
+## Tools
+
+Required: the `signoff` command (sign-off), Yosys with read_slang, OpenROAD,
+Verilator 5, Icarus Verilog, KLayout with its Python module, GNU make and
+Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench |
+| `model/` | Python reference model and case generator |
+| `tests/` | model tests, generated cases, own netlist testbenches |
+| `constraints/` | SDC for the modes func, shift and bist |
+| `flow/` | Yosys and OpenROAD stage scripts and settings |
+| `scripts/` | own checks and report helpers |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table, run records, layout pictures |
