@@ -215,3 +215,15 @@ margin), the idle cycles around ``A_BIST_EN``, the outline, utilization
 and macro-column fit, the 4-cycle latency, and a sheet estimate of the
 grid were worked through and raised no failing case. The derivations are
 in the specification, section 8.
+
+3. Status of the covering runs
+==============================
+
+Every testbench run named in section 1 passes on commit ca98ee8
+(sign-off bench check, 15 of 15 items), and the scan shift simulation
+passes on the placed netlist of run r02, with every macro idle and
+``fuse_req`` low throughout test mode. R1 is not closed: after the clock
+tree, with the kit's extraction RC, the round path misses the slow
+corner by about 0.76 ns, over the 5% bound that calls for the shallower
+S-box (see the run table). R9 rests on the run records of the clock
+tree and routing.
