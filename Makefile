@@ -68,9 +68,11 @@ check-floorplan: $(FLOORPLAN_DB)
 early: $(EARLY_DB)
 	signoff run signoff/hrc_cipher.toml --early $(EARLY_DB) --out build/signoff-early
 
-ci-flow: gpl
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW)/5_gpl.odb
-	$(MAKE) early EARLY_DB=$(FLOW)/5_gpl.odb
+# Global placement leaves cells in the blocked strips until legalization,
+# so the checks read the detailed placement.
+ci-flow: dpl
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW)/6_dpl.odb
+	$(MAKE) early EARLY_DB=$(FLOW)/6_dpl.odb
 
 clean-flow:
 	rm -rf $(FLOW)

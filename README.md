@@ -51,6 +51,22 @@ Figures still missing or failing are listed under Open items.
 - Routing, GDS and the full sign-off are in progress; their figures are not
   in this table yet.
 
+## Known weaknesses
+
+- Four mutants survive the bench (sign-off mutants on ce6b3de, within the
+  bars): a stuck bit of the BIST background select in one 64x64 wrapper
+  (the pattern changes on write and compare alike, so only a memory fault
+  would show it), the reset term of a capture-register clock-gate enable,
+  the key expander's busy flag (an expansion ends before a register read
+  can follow it) and one phase condition of the BIST controller.
+- Not covered by the bench: a core reset during a BIST run, a failing
+  macro seen through `bist_fail` (the BIST netlist simulation covers it),
+  latency under backpressure, and three of the model's known answers whose
+  data numbers need longer frames than a run allows.
+- Scan can read keys loaded before test mode unless the chip's test
+  controller asserts both resets on entry to test (specification, section
+  6.3).
+
 ## Use
 
 Test command (what CI runs):
