@@ -5,6 +5,9 @@
 include = "signoff/hrc_cipher.limits.toml"
 design  = "design.json"
 
+# a flat block of about 40,000 cells with ten macros; tool time-outs x3
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/final.odb"

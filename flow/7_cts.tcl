@@ -1,0 +1,255 @@
+# ----------------------------------------------------------------------
+# 7_cts.tcl     clock trees, early macro clocks and timing repair
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/backend.tcl
+read_checkpoint 6_dpl
+read_flow_constraints
+set_corner_rc
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+set_repair_dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------
+
+# The macro clock pins leave the net so that the tree balances only the
+# registers. They are clocked early from the built tree further down.
+set macro_pins [macro_clock_iterms]
+set clock_net  [[$block findBTerm clk] getNet]
+foreach iterm $macro_pins {
+    if {[$iterm getNet] ne $clock_net} { error "[[$iterm getInst] getName] is not clocked by clk" }
+    $iterm disconnect
+}
+
+# The kit's fanout limit of 8 binds clock nets too, so leaves take at
+# most 8 sinks and the trunk is buffered every 100 um.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none
+
+# The tree builder puts a gated tree's root buffer at the middle of its
+# sinks, up to 500 um from the gate, and the single-strength gate then
+# drives that wire. Each root buffer is moved beside its gate.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE)} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    [lindex $loads 0] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+}
+repair_clock_nets
+global_connect
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Early macro clocks
+# ----------------------------------------------------------------------
+
+# Buffer-only nets below the clock port, each with its depth
+proc tree_nets {port} {
+    set start [[[ord::get_db_block] findBTerm $port] getNet]
+    set found [list $start]
+    set queue [list $start]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set next [[$inst findITerm X] getNet]
+            if {$next eq "NULL"} continue
+            lappend found $next
+            lappend queue $next
+        }
+    }
+    return $found
+}
+
+proc net_source {net} {
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [lrange [$iterm getAvgXY] 1 2] }
+    }
+    return {}
+}
+
+# Pins of each macro pair, grouped by the band that the pair faces
+set pairs [dict create]
+foreach iterm $macro_pins {
+    set pair [regsub {(u_)?(upper|lower)} [[$iterm getInst] getName] {}]
+    dict lappend pairs $pair $iterm
+}
+set groups {}
+dict for {pair pins} $pairs {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lappend groups [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}] $pins]
+}
+
+set early_target [expr {$::env(MACRO_CLOCK_EARLY) * 1e-9}]
+set segment      [um $::env(MACRO_CLOCK_SEGMENT)]
+set branch_cell  [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUF)]
+
+# Arrival of each tap net at the slow corner, at its first load
+proc tap_candidates {} {
+    set found {}
+    foreach net [tree_nets clk] {
+        if {[string match macro_clock_* [$net getName]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {![llength $loads] || [llength $loads] > 6} continue
+        set arrival [pin_arrival [iterm_pin [lindex $loads 0]] clk]
+        if {![llength $arrival]} continue
+        set source [net_source $net]
+        if {![llength $source]} continue
+        lappend found [list $net [dict get $arrival slow] {*}$source]
+    }
+    return $found
+}
+
+# Buffers from the tap to the band, vertical leg first, one a segment
+proc build_branch {name tap gx gy pins} {
+    set block [ord::get_db_block]
+    lassign $tap net arrival tx ty
+    set points {}
+    set length [expr {abs($gy - $ty) + abs($gx - $tx)}]
+    set count  [expr {max(1, int(ceil(double($length) / $::segment)))}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / $count}]
+        if {$along <= abs($gy - $ty)} {
+            lappend points [list $tx [expr {$ty + ($gy > $ty ? $along : -$along)}]]
+        } else {
+            set rest [expr {$along - abs($gy - $ty)}]
+            lappend points [list [expr {$tx + ($gx > $tx ? $rest : -$rest)}] $gy]
+        }
+    }
+    set input $net
+    set index 0
+    foreach point $points {
+        set inst [odb::dbInst_create $block $::branch_cell ${name}_$index]
+        $inst setLocation {*}$point
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net_$index]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $output
+        set input $output
+        incr index
+    }
+    foreach iterm $pins { $iterm connect $input }
+    return $count
+}
+
+proc remove_branch {name} {
+    set block [ord::get_db_block]
+    foreach iterm [lindex $::hung($name) 2] { $iterm disconnect }
+    for {set index 0} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy [$block findNet ${name}_net_$index]
+    }
+}
+
+proc register_mean {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    return [dict get $means slow]
+}
+
+# First pass assumes a segment delay, the second uses the one measured.
+set segment_delay [dict create]
+set index 0
+foreach group $groups {
+    dict set segment_delay macro_clock_$index 0.14e-9
+    incr index
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set mean       [register_mean]
+    set candidates [tap_candidates]
+    set index 0
+    set settled 1
+    foreach group $groups {
+        lassign $group gx gy pins
+        set name macro_clock_$index
+        incr index
+        if {[info exists hung($name)]} {
+            lassign $hung($name) tap count
+            set early [expr {$mean - [dict get [pin_arrival [iterm_pin [lindex $pins 0]] clk] slow]}]
+            set delay [expr {([dict get [pin_arrival [iterm_pin [lindex $pins 0]] clk] slow] - [lindex $tap 1]) / $count}]
+            dict set segment_delay $name $delay
+            puts [format "%s pass %d: %.3f ns early, %.3f ns a segment" $name $pass [expr {$early * 1e9}] [expr {$delay * 1e9}]]
+            if {abs($early - $early_target) < 0.1e-9} continue
+            remove_branch $name
+        }
+        set settled 0
+        set best {}
+        set best_cost 1e9
+        foreach tap $candidates {
+            lassign $tap net arrival tx ty
+            set length [expr {abs($gy - $ty) + abs($gx - $tx)}]
+            set count  [expr {max(1, int(ceil(double($length) / $segment)))}]
+            set early  [expr {$mean - $arrival - $count * [dict get $segment_delay $name]}]
+            set cost   [expr {abs($early - $early_target) * 1e9 + $length / 1e7}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $tap
+            }
+        }
+        set count [build_branch $name $best $gx $gy $pins]
+        set hung($name) [list $best $count $pins]
+    }
+    if {$settled} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+read_built_constraints
+estimate_parasitics -placement
+stage_report 7_cts_tree
+write_db $flow_dir/7_cts_tree.odb
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 10 -max_utilization 70
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 70
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+stage_report 7_cts
+
+write_db $flow_dir/7_cts.odb

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# 8_grt.tcl     global routing, antenna repair and routed timing
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/backend.tcl
+read_checkpoint 7_cts
+read_built_constraints
+set_corner_rc
+
+# Clock nets stay on Metal4 and Metal5, which are nearly free. On the
+# lower layers the router took detours of up to five times the net's
+# bounding box around the macro pin rows.
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+set_repair_dont_use
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+
+# The key bands of the west column overflow with any adjustment (about
+# 1,000 with none and 50 passes). More passes did not clear it, so they
+# are capped and the overflow is reported instead of stopping the run.
+set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) {*}$congestion \
+    -congestion_report_file $reports/8_grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+stage_report 8_grt_initial
+
+# ----------------------------------------------------------------------
+# Routed timing repair
+# ----------------------------------------------------------------------
+
+# Detours around the west column leave slew and load misses that the
+# placement estimate did not see, so the design is repaired first.
+repair_design
+set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_slack  [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                           [sta::worst_slack_scene [sta::find_scene fast] min])}]
+
+# Setup repair here is slow, so it runs only on misses that sizing can
+# close. Larger misses go back to placement and the RTL.
+set setup_repair [expr {$setup_slack < 0 && $setup_slack > -$::env(GRT_SETUP_REPAIR_LIMIT) * 1e-9}]
+if {$setup_repair}    { repair_timing -setup -setup_margin 0.0 -max_utilization 70 }
+if {$hold_slack < 0}  { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -max_utilization 70 }
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/8_grt_congestion_incremental.rpt
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN) {*}$congestion
+check_placement
+check_antennas -report_file $reports/8_grt_antennas.txt
+
+global_connect
+estimate_parasitics -global_routing
+
+stage_report 8_grt
+
+write_db $flow_dir/8_grt.odb

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# backend.mk     clock tree, routing and stream-out stages
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 200
+
+# macro clock pins lead the registers by this much at the slow corner
+export MACRO_CLOCK_EARLY    = 0.75
+export MACRO_CLOCK_SEGMENT  = 300
+export MACRO_CLOCK_BUF      = sg13g2_buf_8
+
+export SETUP_MARGIN         = 0.05
+export HOLD_MARGIN          = 0.04
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export ROUTE_THREADS        = 8
+export MIN_CLOCK_LAYER      = Metal4
+export GRT_ADJUST_METAL2    = 0.3
+export GRT_ADJUST_METAL3    = 0.3
+export GRT_ADJUST_UPPER     = 0.15
+export GRT_CONGESTION_ITERATIONS = 10
+export GRT_ALLOW_CONGESTION = 1
+export GRT_SETUP_REPAIR_LIMIT = 0.3
+export ANTENNA_DIODE        = sg13g2_antennanp
+export ANTENNA_ITERATIONS   = 5
+export ANTENNA_MARGIN       = 15
+export DRT_END_ITER         = 40
+export ANTENNA_ROUNDS       = 1
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES            = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+KLAYOUT_TECH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+export CELL_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS  = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+
+.PHONY: cts grt drt gds final
+
+cts:   $(FLOW)/7_cts.odb
+grt:   $(FLOW)/8_grt.odb
+drt:   $(FLOW)/9_drt.odb
+gds:   $(FLOW)/final.gds
+final: gds $(FLOW)/final.png
+
+$(FLOW)/7_cts.odb: $(FLOW)/6_dpl.odb flow/7_cts.tcl flow/backend.tcl flow/common.tcl constraints/func.sdc
+	$(TIMED) $(OPENROAD) -log $(LOGS)/7_cts.log flow/7_cts.tcl
+
+$(FLOW)/8_grt.odb: $(FLOW)/7_cts.odb flow/8_grt.tcl flow/backend.tcl
+	$(TIMED) $(OPENROAD) -log $(LOGS)/8_grt.log flow/8_grt.tcl
+
+$(FLOW)/9_drt.odb: $(FLOW)/8_grt.odb flow/9_drt.tcl flow/backend.tcl
+	$(TIMED) $(ROUTE_OPENROAD) -log $(LOGS)/9_drt.log flow/9_drt.tcl
+
+$(FLOW)/final.gds: $(FLOW)/9_drt.odb scripts/stream_gds.py
+	$(TIMED) $(PYTHON_EXE) scripts/stream_gds.py $(FLOW)/final.def $@ \
+	    --tech $(KLAYOUT_TECH)/sg13g2.lyt --map $(KLAYOUT_TECH)/sg13g2.map \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS)
+
+$(FLOW)/final.png: $(FLOW)/final.gds scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $< $@ $(KLAYOUT_TECH)/sg13g2.lyp

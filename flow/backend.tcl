@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------
+# backend.tcl     corner parasitics and reports after placement
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Parasitics by corner
+# ----------------------------------------------------------------------
+
+# Resistance per micron is that of the kit's extraction rules at minimum
+# width. Capacitance per micron is a fit of routed designs to the same
+# rules, with the sign-off spread of +12% at slow and -12% at fast.
+proc set_corner_rc {} {
+    set layers {
+        Metal1 6.875e-04 1.0e-10
+        Metal2 4.4e-04   1.69121e-04
+        Metal3 4.4e-04   1.82832e-04
+        Metal4 4.4e-04   1.66454e-04
+        Metal5 4.4e-04   8.57431e-05
+    }
+    set vias {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach {layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {via resistance} $vias {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -resistance 4.4e-04 -capacitance [expr {1.73072e-04 * $scale}]
+        set_wire_rc -corner $corner -clock  -resistance 4.4e-04 -capacitance [expr {1.44812e-04 * $scale}]
+    }
+}
+
+# Resizer cells: no plain latch, tristate or clock-gate twin, and no
+# physical-only cell.
+proc set_repair_dont_use {} {
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+                  sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+}
+
+# The stage's constraints with the tree counted as built
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------
+
+proc macro_clock_iterms {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {A_CLK A_BIST_CLK} {
+            lappend found [$inst findITerm $name]
+        }
+    }
+    return $found
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# {corner seconds} of the mean of early and late rising arrival
+proc pin_arrival {pin clock} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found $clock]} { return {} }
+    return [dict get $found $clock]
+}
+
+# ----------------------------------------------------------------------
+# Stage report
+# ----------------------------------------------------------------------
+
+proc ns {seconds} { return [format %.3f [expr {$seconds * 1e9}]] }
+
+proc physical_only {master} {
+    return [string match {sg13g2_fill_*} [$master getName]]
+}
+
+proc stage_report {stage} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set out   [open $::reports/${stage}_summary.txt w]
+
+    # slack by corner
+    puts $out [format "%-28s %10s %10s" "" slow fast]
+    foreach {label side kind} {
+        "setup wns ns" max worst "setup tns ns" max total
+        "hold wns ns"  min worst "hold tns ns"  min total
+    } {
+        set values {}
+        foreach corner {slow fast} {
+            set scene [sta::find_scene $corner]
+            if {$kind eq "worst"} {
+                lappend values [ns [sta::worst_slack_scene $scene $side]]
+            } else {
+                lappend values [ns [sta::total_negative_slack_scene_cmd $scene $side]]
+            }
+        }
+        puts $out [format "%-28s %10s %10s" $label {*}$values]
+    }
+
+    # register clock arrival by clock
+    set macro_names [::clock_arrival::macros]
+    set latencies [::clock_arrival::latencies $macro_names]
+    set register_mean {}
+    puts $out ""
+    puts $out [format "%-28s %8s %8s %8s %8s %8s %8s" "clock arrival ns" sinks min mean max skew corner]
+    dict for {clock pins} $latencies {
+        set times {}
+        dict for {pin corners} $pins { dict for {corner time} $corners { dict lappend times $corner $time } }
+        dict for {corner values} $times {
+            set low  [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            dict set register_mean $clock $corner $mean
+            puts $out [format "%-28s %8d %8s %8s %8s %8s %8s" $clock [llength $values] \
+                [ns $low] [ns $mean] [ns $high] [ns [expr {$high - $low}]] $corner]
+        }
+    }
+
+    # macro clock pins against the registers
+    puts $out ""
+    puts $out [format "%-56s %8s %8s %8s %8s" "macro clock pin, ns early" slow fast "at slow" "at fast"]
+    foreach iterm [macro_clock_iterms] {
+        set pin [iterm_pin $iterm]
+        set arrival [pin_arrival $pin clk]
+        set row [list [get_full_name $pin]]
+        if {![llength $arrival]} {
+            puts $out [format "%-56s %8s" [lindex $row 0] "unclocked"]
+            continue
+        }
+        foreach corner {slow fast} {
+            lappend row [ns [expr {[dict get $register_mean clk $corner] - [dict get $arrival $corner]}]]
+        }
+        foreach corner {slow fast} { lappend row [ns [dict get $arrival $corner]] }
+        puts $out [format "%-56s %8s %8s %8s %8s" {*}$row]
+    }
+
+    # cells and area
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    set kinds [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[physical_only $master]} continue
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        set name [$inst getName]
+        foreach {kind pattern} {tree clkbuf* tree clkload* hold hold* repair rebuffer* repair split* repair place*} {
+            if {[string match $pattern $name]} { dict incr kinds $kind; break }
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set boxes [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+    set keepout [tcl::mathop::+ 0.0 {*}[dict values $boxes]]
+    puts $out ""
+    puts $out [format "%-28s %12d" "cells" $cells]
+    dict for {kind count} $kinds { puts $out [format "%-28s %12d" "  $kind cells" $count] }
+    puts $out [format "%-28s %12.0f" "cell area um2" $cell_area]
+    puts $out [format "%-28s %12.0f" "macro area um2" $macro_area]
+    puts $out [format "%-28s %12.3f" "utilization" [expr {($cell_area + $macro_area) / ($core_area - $keepout)}]]
+    close $out
+
+    report_clock_skew -setup > $::reports/${stage}_clock_skew.txt
+    report_clock_latency > $::reports/${stage}_clock_latency.txt
+    report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
+        -digits 3 > $::reports/${stage}_setup_path.txt
+    report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 > $::reports/${stage}_hold_path.txt
+    report_checks -path_delay max -scenes slow -group_path_count 30 -format end > $::reports/${stage}_setup_endpoints.txt
+    report_checks -path_delay min -group_path_count 30 -format end > $::reports/${stage}_hold_endpoints.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_electrical.txt
+    puts [exec cat $::reports/${stage}_summary.txt]
+}
