@@ -60,7 +60,6 @@ abc -liberty $::env(SLOW_CELL_LIB) {*}$dont_use -constr $constraints -D $::env(S
 
 setundef -zero
 hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
-splitnets -ports
 opt_clean -purge
 insbuf -buf sg13g2_buf_1 A X
 check -assert

@@ -86,17 +86,26 @@ for {set index 0} {$index < $core_chains} {incr index} {
     lappend chains [settle_end [lrange $core_path $first $last]]
 }
 
-# Port names keep the escaped brackets of the netlist.
-proc port_net {name} {
+# Bus ports keep their bit names; older netlists escaped them.
+proc find_port {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    }
+    return $bterm
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [find_port $name]
     if {[$bterm getNet] eq "NULL"} { $bterm connect [odb::dbNet_create $block $name] }
     return [$bterm getNet]
 }
 
 # scan_out leaves its tie cell and joins the last flop's output
 proc drive_port {name net} {
-    set bterm [[ord::get_db_block] findBTerm $name]
+    set bterm [find_port $name]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
@@ -115,14 +124,14 @@ set report [open $reports/5_gpl_scan_chains.txt w]
 puts $report [format "%-6s %-8s %7s  %s" chain clock flops "last flop"]
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
-    set previous [port_net [format {scan_in\[%d\]} $index]]
+    set previous [port_net [format {scan_in[%d]} $index]]
     foreach inst $chain {
         set scan_input [$inst findITerm SCD]
         $scan_input disconnect
         $scan_input connect $previous
         set previous [[$inst findITerm Q] getNet]
     }
-    drive_port [format {scan_out\[%d\]} $index] $previous
+    drive_port [format {scan_out[%d]} $index] $previous
     set clock [clock_port [[lindex $chain 0] findITerm CLK]]
     puts $report [format "%-6d %-8s %7d  %s" $index $clock [llength $chain] [[lindex $chain end] getName]]
 }

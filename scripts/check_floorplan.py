@@ -387,7 +387,7 @@ def check_chains(block, findings):
     seen = set()
     lengths = []
     for index in range(count):
-        port = block.findBTerm(f"scan_in\\[{index}\\]")
+        port = block.findBTerm(f"scan_in[{index}]") or block.findBTerm(f"scan_in\\[{index}\\]")
         net = port.getNet() if port else None
         chain = []
         problem = ""

@@ -1,0 +1,38 @@
+.. ----------------------------------------------------------------------
+.. runs.rst     table of implementation runs
+.. ----------------------------------------------------------------------
+
+=====================
+Ochre-HRC: run table
+=====================
+
+Every run that decided something is listed below, with the stage it
+reached. Timing is at the slow corner (1.08 V, 125 C) in mission mode,
+with scan flops, clock gates, 0.2 ns setup uncertainty and 5% derates.
+Hold is at the fast corner. Before the clock tree the clocks are ideal,
+so hold figures there are not meaningful. Area is standard-cell area
+without fill.
+
+===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
+Run   Commit       Stage reached ROUND_UNITS  WNS (ns)  TNS (ns)  Hold (ns)   Overflow   DRC count Cell area (um2)
+===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
+r01   before e166 placement     2            -0.371    -3.341    not timed   0          not run   not recorded
+r02   06e8edc      placement     3            -0.135    -0.411    not timed   0          not run   707,298
+r03a  d77b212*     clock tree    3            -0.82     -220      +0.033      not run    not run   not recorded
+r03b  d77b212*     global route  3            -3.70     -673      -0.106      3,716      not run   not recorded
+r03c  d77b212*     GDS           3            -6.59     -528      -0.452      3,716      3,171     not recorded
+===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
+
+An asterisk marks a run whose scripts differ from the named commit (the
+record says how). Run r01 was made on the working tree before commit e166228, before the
+stream counters existed, so its cell count is not comparable.
+
+Records:
+
+- r01 and r02: *Runs r01 and r02: first placed timing, unit count*
+- r03: *Run r03: first pass to a GDS*
+
+From r03 on, timing is with the kit's extraction rules (OpenRCX) and
+propagated clocks; r01 and r02 used the wire estimate of the technology
+LEF with ideal clocks, which reads about 2.9 ns more optimistic on the
+same placement.
