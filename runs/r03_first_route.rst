@@ -95,7 +95,36 @@ capacitance of the kit's extraction rules.
 - Replace the S-box by the shallower circuit of the R1 fallback, and
   re-synthesize the count of every ``ROUND_UNITS`` value.
 
-5. Failed or unchecked
+5. Grid at peak load
+====================
+
+The project's own grid checks ran on the r03 database and GDS
+(``make ir-em`` and ``make tm2-spacing``). The peak load is an estimate
+at the typical corner: the workload's power comes from an assumed
+activity (0.75 toggles a cycle in the engine, 0.1 elsewhere), because no
+activity file of the workload run was read, and the BIST power from the
+macros' Liberty energy at one access a cycle on all ten.
+
+===================================== =================== ==============
+Figure                                Value               Limit
+===================================== =================== ==============
+Workload power x 1.25 (estimate)      130.4 mW
+Concurrent BIST power x 1.25          170.6 mW, 142.2 mA  sets the peak
+Static IR drop, VDD                   15.95 mV (1.33%)    24 mV (2%)
+Static IR drop, VSS                   15.37 mV (1.28%)    24 mV (2%)
+Worst current ratio, per cut          0.40 (TopVia1)      1.0
+Worst current ratio, wires            0.34 (TopMetal2)    1.0
+Metal2 / Metal3 / Metal4 tracks free  93.5 / 88.9 / 93.5% 85%
+TM2.bR spacing                        0 violations        0
+===================================== =================== ==============
+
+The worst VDD drop is on the array supply of key macro K0, between the
+two tap rows. Read per square micron of cut, the TopVia1 arrays under the
+Metal5 stripes would reach 2.29, which the specification does not apply
+(section 8.8). The maps are r03_VDD_ir_drop.png, r03_VSS_ir_drop.png and
+the two current-density maps beside this record.
+
+6. Failed or unchecked
 ======================
 
 Antennas were clean at global route (163 diodes); after detailed routing
