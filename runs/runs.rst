@@ -21,6 +21,9 @@ r02   06e8edc      placement     3            -0.135    -0.411    not timed   0 
 r03a  d77b212*     clock tree    3            -0.82     -220      +0.033      not run    not run   not recorded
 r03b  d77b212*     global route  3            -3.70     -673      -0.106      3,716      not run   not recorded
 r03c  d77b212*     GDS           3            -6.59     -528      -0.452      3,716      3,171     not recorded
+r04a  40310bc*     clock tree    3            -0.821    -219.8    +0.033      not run    not run   not recorded
+r04b  40310bc*     global route  3            -3.804    -638.4    -0.061      3,716      not run   not recorded
+r04c  40310bc*     GDS           3            -6.118    -423.7    -0.452      3,716      3,169     not recorded
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -31,6 +34,7 @@ Records:
 
 - r01 and r02: *Runs r01 and r02: first placed timing, unit count*
 - r03: *Run r03: first pass to a GDS*
+- r04: *Run r04: second pass to a GDS and sign-off*
 
 From r03 on, timing is with the kit's extraction rules (OpenRCX) and
 propagated clocks; r01 and r02 used the wire estimate of the technology

@@ -10,13 +10,14 @@ level of about 37,000 cells (31,000 before timing buffers) and ten macros, with
 full scan, clock gating, memory BIST on every macro and a four-phase register
 port on its own clock.
 
-![Placed layout](runs/r02_placement.png)
+![Routed layout](runs/r04_routed.png)
 
-The picture shows the placement of run r02: macro columns west and east, the
-fuse-bank keep-out at the north-east corner, the engine in the middle.
+The picture shows the routed layout of run r04: macro columns west and east,
+the fuse-bank keep-out at the north-east corner, the engine in the middle.
 
-**Status: not signed off.** The design is through the flow listed below; the
-open items are in `signoff/pending` and in the table.
+**Status: not signed off.** The block reaches a GDS, but timing, routing and
+the decks fail, all for causes that sit in the west key bands and the round
+path. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -36,20 +37,47 @@ Each figure names the run and commit that produced it; runs are described in
 | Keep-out, north-east | about 15% | 15.0% | r02, 06e8edc |
 | Setup, slow corner, after placement | within 5% of the period (-0.36 ns) | -0.135 ns (wire estimate of the tech LEF) | r02, 06e8edc |
 | Scan chains | 8, balanced within 5% | 8, 856 to 857 flops (0.1%), chain 0 of 88 `reg_clk` flops | r02, 06e8edc |
-| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings on r02, d82796d |
+| Clock-domain crossings | all listed | 87 crossings, 10 of 10 items | sign-off crossings, r04, 40310bc |
+| Equivalence, netlist to RTL | proved | equiv and rtl pass | sign-off, r04, 40310bc |
+| Gate-level simulation | 11 runs on both netlists | 22 of 22 pass | sign-off gatesim, r04, 40310bc |
+| Setup, slow corner, routed | >= 0 | -5.95 ns (fails) | sign-off slack, r04, 40310bc |
+| Setup, typical corner, routed | >= 0 | -0.27 ns, one endpoint (fails) | sign-off slack, r04, 40310bc |
+| Hold, all corners and modes | >= 0 | -0.38 ns (fails) | sign-off slack, r04, 40310bc |
+| Clock-pin slew at typical | <= 150 ps | 693 ps (fails) | sign-off clocks, r04, 40310bc |
+| Routing markers and shorts | 0 | 3,412 markers, 419 shorts (fails) | sign-off routing, r04, 40310bc |
+| Antenna | 0 nets | 24 nets (fails) | sign-off antenna, r04, 40310bc |
+| DRC / LVS | clean | fail (spacing in the key bands, tap pins off grid; 4 shorts) | sign-off decks, r03, d77b212 |
+| Workload power | | 40.6 mW | sign-off power, r04, 40310bc |
+| Static IR drop at workload (locked) | <= 1.6% | 0.40% (4.8 mV) | sign-off ir, r04, 40310bc |
+| Peak load (1.25 x BIST, estimate) | | 170.6 mW, 142.2 mA a rail | make ir-em, r03 grid, d77b212 |
+| Static IR drop at peak | <= 2% (24 mV) | 15.95 mV VDD, 15.37 mV VSS | make ir-em, r03 grid, d77b212 |
+| Current density at peak | < 70% of the LEF limit | 0.40 of it (TopVia1, per cut) | make ir-em, r03 grid, d77b212 |
+| TM2.bR spacing | 0 | 0 | make tm2-spacing, r03 GDS, d77b212 |
+| Scan shift through all chains | every bit | 8 chains, 6,086 flops pass | make scan-sim, r04, 40310bc |
+| BIST on the final netlist | pass, fault found | pass, fault found | make bist-sim, r04, 40310bc |
+| No unknown control output after reset | none | scan_out[2], scan_out[4] unknown (fails) | make xcheck-sim, r04, 40310bc |
 
-Figures still missing or failing are listed under Open items.
+The r03 and r04 runs used two overrides of the committed settings
+(`DRT_END_ITER=6`, `ANTENNA_ROUNDS=0`), as their records say. The peak-load
+figures rest on an assumed activity for the workload (104 mW before the 1.25
+factor, against 40.6 mW measured by the sign-off power check) and on the
+macros' Liberty energy for BIST, so they are estimates.
 
 ## Open items
 
-- Timing after the clock tree misses at the slow corner: the round path of
-  the engine (about 23 logic levels) is 0.76 ns short with the kit's
-  extraction RC, against 0.135 ns with the tech LEF's wire estimate at
-  placement.
-- 71 of 574 engine flops sit within 100 um of the west macro column
-  (floorplan check, listed in `signoff/pending`).
-- Routing, GDS and the full sign-off are in progress; their figures are not
-  in this table yet.
+- The round path of the engine (about 23 logic levels) is 0.82 ns short at
+  the slow corner after the clock tree with the kit's extraction RC. That is
+  over 5% of the period, the specification's trigger for the shallower S-box
+  (review finding R1); the placement stages read -0.135 ns only because they
+  used the technology LEF's wire RC.
+- The west key bands overflow in global routing (3,716) and keep 3,169 router
+  violations: at three round units the third unit's round-key cache
+  (1,152 flops and their gated trees) was placed in the bands. It must move
+  next to the engine, or the bands must widen.
+- Slew, antenna and hold repair after routing, the chain ends (two chains end
+  on flops without reset), and the TopMetal2 tap pins off the 5 nm grid.
+- 71 of 574 engine flops sit within 100 um of the west macro column.
+- No RTL freeze is proposed while R1 is open.
 
 ## Known weaknesses
 
