@@ -563,10 +563,13 @@ same choice.
 10. Status
 ==========
 
-The figures in sections 8.1, 8.3, 8.7 and 8.8 are estimates from the
-kit's Liberty, the macros' datasheets and hand calculation. No synthesis,
-placement, timing or grid analysis of the block has been run for this
-document. The round-path margin, the band congestion, the hold repair
-and the IR drop are confirmed by the first placed timing and the runs
-recorded with the design, and the results of the review of the design
-are kept in *Ochre-HRC cipher block: design review*.
+The figures in sections 8.1, 8.3, 8.7 and 8.8 are derived from the kit's
+Liberty, the macros' datasheets and hand calculation. The measured
+figures of the block, with the run that produced each, are kept with the
+run records. The first routed runs confirm the key-read margin, the early
+macro clocks and the grid at peak load, and show two faults of this plan:
+the round path misses the slow corner by more than 5% of the period
+after the clock tree, which calls for the shallower S-box of section
+8.1, and at three round units the third unit's round-key cache does not
+fit the key bands of section 8.4. The results of the review of the
+design are kept in *Ochre-HRC cipher block: design review*.
