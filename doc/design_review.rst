@@ -206,6 +206,34 @@ open until its run has passed.
        holding register is cleared after each completed write.
      - ``test=testmode``, scan shift simulation.
 
+Faults found by the implementation runs are listed below in the same
+form. Each is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - At three round units the flop cache of the third unit's round keys
+       (1,152 flops with gated trees) is placed in the west key bands,
+       which overflow in global routing by 3,716 and leave over 3,000
+       router violations.
+     - high
+     - Not yet made: place the cache beside the engine's third unit, or
+       widen the key bands.
+     - Runs r03 and r04 (global-route overflow, sign-off routing).
+   * - D2
+     - Two scan chains end on round-unit flops without reset, so
+       ``scan_out`` bits are unknown after reset in mission mode.
+     - low
+     - Not yet made: end every chain on a flop with a reset.
+     - Four-state simulation on the final netlist.
+
 2. Checked and found sound
 ==========================
 
