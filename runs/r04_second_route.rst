@@ -63,11 +63,8 @@ power          pass
 routing        fail     419 shorts, 3,412 rule markers, nearly all in the key bands
 antenna        fail     24 nets
 lvs            fail     6 shorts, from the routing shorts in the key bands
+drc            fail     374 Metal2/4/5 and Via4 spacing markers, 16 tap pins off grid
 ============== ======== ==========================================================
-
-The DRC of this GDS had not finished when this record was written; the
-r03 GDS failed it with spacing markers in the key bands and 16 TopMetal2
-tap pins off the 5 nm grid.
 
 The worst setup path runs from ``cache_stream[0]`` into
 ``u_engine.g_unit[0].round_unit.loop_block[95]``: the round-key cache
