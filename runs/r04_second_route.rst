@@ -63,7 +63,7 @@ power          pass
 routing        fail     419 shorts, 3,412 rule markers, nearly all in the key bands
 antenna        fail     24 nets
 lvs            fail     6 shorts, from the routing shorts in the key bands
-drc            fail     374 Metal2/4/5 and Via4 spacing markers, 16 tap pins off grid
+drc            fail     390 Metal2/4/5 and Via4 spacing markers, 16 tap pins off grid
 ============== ======== ==========================================================
 
 The worst setup path runs from ``cache_stream[0]`` into

@@ -46,7 +46,7 @@ Each figure names the run and commit that produced it; runs are described in
 | Clock-pin slew at typical | <= 150 ps | 693 ps (fails) | sign-off clocks, r04, 40310bc |
 | Routing markers and shorts | 0 | 3,412 markers, 419 shorts (fails) | sign-off routing, r04, 40310bc |
 | Antenna | 0 nets | 24 nets (fails) | sign-off antenna, r04, 40310bc |
-| DRC | clean | 374 spacing markers in the key bands, 16 tap pins off grid (fails) | sign-off drc, r04, 40310bc |
+| DRC | clean | 390 spacing markers in the key bands, 16 tap pins off grid (fails) | sign-off drc, r04, 40310bc |
 | LVS | clean | 6 shorts (fails) | sign-off lvs, r04, 40310bc |
 | Workload power | | 40.6 mW | sign-off power, r04, 40310bc |
 | Static IR drop at workload (locked) | <= 1.6% | 0.40% (4.8 mV) | sign-off ir, r04, 40310bc |
