@@ -244,6 +244,19 @@ form. Each is open.
      - Synthesis keeps registers out of memory read ports
        (``-nordff``).
      - Placed timing of run r05.
+   * - D4
+     - The engine's two-cycle issue history (``recent_issue``) held the
+       same values as the entry bits of the first two control-delay
+       stages. Synthesis merged the equal registers, so those stages'
+       entry bits lost their RTL names and the sign-off rtl check could
+       not pair the round unit's entry select (run r05).
+     - low
+     - The history is now a view of the two delay stages' entry bits,
+       so the duplicate register is gone (after the RTL freeze; the
+       rtl check's report is the reason).
+     - Sequential equivalence with the frozen engine
+       (``tests/equiv/engine_change.tcl``, 5,809 points proved); rtl
+       check on the new scan netlist.
 
 2. Checked and found sound
 ==========================

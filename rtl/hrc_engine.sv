@@ -111,10 +111,8 @@ module hrc_engine #(
       plan_valid   <= '0;
       plan_stream  <= '0;
       plan_round   <= '0;
-      recent_issue <= 2'b00;
       last_stream  <= 2'd2;
     end else begin
-      recent_issue <= {recent_issue[0], issue_any};
       if (advance) begin
         plan_valid  <= next_valid;
         plan_stream <= next_stream;
@@ -203,6 +201,11 @@ module hrc_engine #(
       step_delay[2] <= step_delay[1];
     end
   end
+
+  // The issues of the last two cycles are the entry bits of the first two
+  // delay stages. A separate register for them was merged with these by
+  // synthesis, which left the stages' entry bits without their names.
+  assign recent_issue = {step_delay[1].entry, step_delay[0].entry};
 
   step_t loop_step;
 
