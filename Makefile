@@ -84,6 +84,7 @@ clean-flow:
 -include flow/backend.mk
 include flow/checks.mk
 include flow/power.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------
 # Model and continuous integration

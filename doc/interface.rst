@@ -530,46 +530,96 @@ Where two requests can meet on one address or resource, the outcome is
 given below. Where the order of two events is free, the table says so and
 gives the rule that holds for either order.
 
-================================== =========================================================
-Requests                           Outcome
-================================== =========================================================
-Engine write and data-path read    The write is carried out and the read follows one cycle
-of one FIFO in one cycle           later. An entry is readable from the cycle after its write.
-                                   The prefetch register hides the delay, so neither
-                                   ``up_ready`` nor any output word depends on it.
-Key-bank write and a round's read  The write takes the cycle and the whole engine loop stalls
-of one bank                        for it, so no round reads that bank in that cycle. No
-                                   block of the stream being expanded is in flight. Blocks of
-                                   other streams are one cycle later, and no output changes.
-Frame start and alignment error    Only an early frame start causes both. The error is
-in one cycle                       recorded and the FIFOs are flushed first, and the word is
-                                   held as the first frame start after the error (7.3).
-Alignment error and a W1C write    The sticky bit stays set.
-of its flag in one cycle
-Two flushes close together         Each drops exactly the blocks in flight at that flush. The
-                                   FIFO ends with the keystream of the last restart.
-BIST entry during traffic          Every stream is disabled and flushed at once and
-                                   ``keys_valid`` is cleared. Words accepted afterwards use
-                                   row 4 of the output rule and pass unchanged, with
-                                   ``up_ready`` rules unchanged. An expansion in progress is
-                                   abandoned.
-``FRAME_LEN`` write while any      Refused, ``GSTATUS[1]`` set, the length is unchanged.
-stream is enabled
-Load keys and BIST start           BIST wins: the expansion is abandoned and keys valid stays
-                                   0. A load keys while BIST owns the macros is refused.
-Register access during ``rst_n``   Held and carried out after the core reset (2.4).
-Register access during             Not accepted. A transfer caught by the reset is carried
-``reg_rst_n``                      out entirely or not at all, and which is free (2.4).
-Register write that changes a      Words accepted before ``reg_req`` rises use the old state,
-stream's enable during traffic     words accepted after ``reg_ack`` rises use the new one.
-                                   Between the two the order is free, but once a word uses
-                                   the new state every later word does.
-Stream enabled close to a frame    The order is free. The stream runs from that frame start
-start                              if its block 0 is in the prefetch register when the word
-                                   is accepted, and from a later one otherwise. The frames
-                                   it encrypts carry consecutive numbers from its initial
-                                   frame number.
-================================== =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Register read and a hardware update of the same register
+     - The order is free. The core takes the read data at one ``clk``
+       edge, so the read returns every bit either before or after the
+       update, never a mix of the two.
+   * - Alignment error and a W1C write of its flag in one cycle
+     - The sticky bit (``GSTATUS[0]``, ``STATUS[3]``) stays set.
+   * - ``FRAME_LEN`` write while any stream is enabled
+     - Refused, ``GSTATUS[1]`` set, the length is unchanged.
+   * - Key write and an expansion of the same stream
+     - Refused and flagged in ``STATUS[4]`` from the accepted load keys
+       until the expansion completes, also while it waits for the
+       stream's blocks to drain. A key write to another stream is
+       accepted and does not change the expansion, which takes its key
+       when it starts.
+   * - Load keys while any expansion is busy
+     - Refused, ``STATUS[4]`` of the stream written is set. One expansion
+       runs at a time.
+   * - Key-bank write and a round's read of one bank
+     - The write takes the cycle and the whole engine loop stalls for it,
+       so no round reads that bank in that cycle. No block of the stream
+       being expanded is in flight. Blocks of other streams are one cycle
+       later, and no output changes.
+   * - Engine write and data-path read of one FIFO in one cycle
+     - The write is carried out and the read follows one cycle later. An
+       entry is readable from the cycle after its write. The two never
+       address one entry, because a read reaches only entries written
+       before that cycle and every issued block reserves its entry. The
+       prefetch register hides the delay, so neither ``up_ready`` nor any
+       output word depends on it.
+   * - Flush and a FIFO write or read in one cycle
+     - The flush wins. A block of the stream leaving the engine in that
+       cycle and a read under way are discarded, and the FIFO restarts
+       empty.
+   * - Two flushes close together
+     - Each drops exactly the blocks in flight at that flush. The FIFO
+       ends with the keystream of the last restart.
+   * - Frame start and alignment error in one cycle
+     - Only an early frame start causes both. The error is recorded and
+       the FIFOs are flushed first, and the word is held as the first
+       frame start after the error (7.3).
+   * - Fuse loading and register accesses
+     - Accesses are carried out during loading. ``FUSE_STATUS[0]`` reads
+       0, and a load keys is refused, until the edge at which word 3 is
+       captured. Near that edge the order is free. The constant then
+       stays unchanged until a core reset, so no expansion sees it
+       change.
+   * - BIST and functional accesses to one macro
+     - They never meet. The macros switch to their BIST ports only after
+       the engine, the key expander and the FIFO reads have drained, with
+       idle cycles before and after the switch, and switch back the same
+       way.
+   * - BIST entry during traffic
+     - Every stream is disabled and flushed at once and ``keys_valid`` is
+       cleared. Blocks already in the engine finish their rounds and are
+       dropped at the FIFO write. Words accepted afterwards use row 4 of
+       the output rule and pass unchanged, with ``up_ready`` rules
+       unchanged. An expansion in progress is abandoned.
+   * - Load keys and BIST start
+     - The order is free, and BIST wins either way. A load keys carried
+       out as the run starts is refused with ``STATUS[4]``, or accepted
+       without a flag and abandoned. After the run keys valid and
+       ``STATUS[5]`` are 0.
+   * - Enable and BIST start
+     - The order is free. The enable is refused with ``STATUS[4]``, or
+       accepted without a flag and cleared one cycle later. The stream
+       never leaves the disabled state.
+   * - BIST run and ``test_mode``
+     - Not allowed (section 10). The macros are held idle, so a run that
+       overlaps test mode gives no valid result.
+   * - Register access during ``rst_n``
+     - Held and carried out after the core reset (2.4).
+   * - Register access during ``reg_rst_n``
+     - Not accepted. A transfer caught by the reset is carried out
+       entirely or not at all, and which is free (2.4).
+   * - Register write that changes a stream's enable during traffic
+     - Words accepted before ``reg_req`` rises use the old state, words
+       accepted after ``reg_ack`` rises use the new one. Between the two
+       the order is free, but once a word uses the new state every later
+       word does.
+   * - Stream enabled close to a frame start
+     - The order is free. The stream runs from that frame start if its
+       block 0 is in the prefetch register when the word is accepted, and
+       from a later one otherwise. The frames it encrypts carry
+       consecutive numbers from its initial frame number.
 
 10. Memory BIST
 ===============

@@ -1,0 +1,402 @@
+==========================================
+Ochre-HRC cipher block: integration
+==========================================
+
+1. Design
+=========
+
+The block ``hrc_cipher`` is the HDCP 2.3 repeater cipher of an automotive
+display serializer in IHP SG13G2. It decrypts the upstream stream and
+re-encrypts every word for two downstream links, each stream in AES-128
+counter mode under its own session key, with one shared engine, four
+64x64 key macros and three keystream FIFOs of two 256x64 macros each. The
+core clock ``clk`` runs at 140 MHz, and the register port has its own
+clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
+modes: functional (``func``), scan shift (``shift``, both clocks at
+20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
+level of 46,138 cells after synthesis (48,338 in the final database of
+run r05) and ten SRAM macros, on a rectangular outline of
+2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
+the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
+and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
+TopMetal2. The ports, registers and cycle rules are given in *Ochre-HRC
+cipher block: interface*, and the architecture in *Ochre-HRC cipher
+block: specification*.
+
+2. Pins
+=======
+
+Coordinates in this document are in um from the lower-left corner of the
+die. Pins are 0.20 x 0.72 um shapes at the die edge, on Metal2 on the
+north and south edges and on Metal3 on the west and east edges, at least
+two tracks apart (0.96 um on Metal2, 0.84 um on Metal3).
+
+The floorplan stage gives each port group a region on one edge and keeps
+the group together there in name order. The pin placer chooses where in
+the region the group sits, and no later stage moves a pin. A later run
+can therefore move a group within its region, but not out of it or to
+another edge. The regions of the west and east groups are the logic bands
+of FIFO 0, 1 and 2 between their two macros. The north regions are shares
+of the 1,599.84 um of core width west of the keep-out, and the test
+region is 400 um centred on the south edge.
+
+The groups, the range of their pin centres in run r05 and the region that
+the flow allows are listed below. The range is in y on the west and east
+edges and in x on the north and south edges.
+
+================= ============================== ===== ====== ====================== ======================
+Group             Ports (pins)                   Edge  Layer  Run r05 (um)           Region (um)
+================= ============================== ===== ====== ====================== ======================
+Upstream          ``up_*`` (35)                  west  Metal3 y 239.40 to 267.96     y 136.08 to 268.38
+Downstream 0      ``dn0_*`` (35)                 east  Metal3 y 224.28 to 252.84     y 136.08 to 268.38
+Downstream 1      ``dn1_*`` (35)                 east  Metal3 y 598.92 to 627.48     y 510.30 to 642.60
+Register port     ``reg_req``, ``reg_we``,       north Metal2 x 816.00 to 894.72     x 95.35 to 895.27
+                  ``reg_addr``, ``reg_wdata``,
+                  ``reg_ack``, ``reg_rdata``
+                  (83)
+Clocks and resets ``reg_clk``, ``reg_rst_n``,    north Metal2 x 1,131.84 to 1,134.72 x 975.26 to 1,135.25
+                  ``clk``, ``rst_n`` (4)
+Fuse bus          ``fuse_*`` (36)                north Metal2 x 1,288.32 to 1,321.92 x 1,263.24 to 1,583.20
+Test and BIST     ``test_mode``, ``scan_en``,    south Metal2 x 1,220.16 to 1,239.36 x 1,027.60 to 1,427.60
+                  ``bist_en``, ``bist_done``,
+                  ``bist_fail``, ``scan_in``,
+                  ``scan_out`` (21)
+================= ============================== ===== ====== ====================== ======================
+
+Within a group the pins are in name order, or in the order of the table
+where it names the ports, each bus from bit 0 up. In run r05 that order
+runs from west to east and from south to north (``up_data[0]`` at the
+south end of the upstream group and ``up_valid`` at its north end).
+
+3. Clocks
+=========
+
+The two clocks and their periods in each mode are listed below.
+
+=========== ========== ========== ========== ==============================
+Clock       ``func``   ``bist``   ``shift``  Domain
+=========== ========== ========== ========== ==============================
+``clk``     7.142 ns   7.142 ns   50 ns      the core, BIST included
+``reg_clk`` 20 ns      20 ns      50 ns      the register-port front end
+=========== ========== ========== ========== ==============================
+
+The insertion delay is the clock arrival from the block's clock pin to
+the clock pins of its registers. The chip must balance its tree to these
+figures. A chip register that launches into or captures from a port of
+the block must see its clock edge at the block's mean register arrival
+of that clock, because every port budget of section 6 counts from that
+arrival. The ten macro clock pins are clocked ahead of the registers
+on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
+not counted in the mean.
+
+The insertion delays of run r05 are listed below, from the final
+database after the routed repair, extracted with the kit's rules. The
+slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C
+(-55 C for the macros). The flow does not report the typical corner.
+These figures will be replaced by those of the final run.
+
+=========== ======== ========= =========== ========== ========== ======
+Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
+=========== ======== ========= =========== ========== ========== ======
+``clk``     slow     4,698     2.764       2.513      3.641      r05
+``clk``     typical  4,698     not         not        not        r05
+                               reported    reported   reported
+``clk``     fast     4,698     1.150       1.023      1.709      r05
+``reg_clk`` slow     88        0.575       0.568      0.592      r05
+``reg_clk`` typical  88        not         not        not        r05
+                               reported    reported   reported
+``reg_clk`` fast     88        0.239       0.234      0.248      r05
+=========== ======== ========= =========== ========== ========== ======
+
+4. Resets
+=========
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own clock domain, so the logic leaves reset
+on the second rising edge of its clock after the port rises. While
+``test_mode`` is 1 the synchronizers are bypassed and each port drives its
+reset directly. The reset ports are timed only as wires (7.142 ns from
+the port, 10 ns in shift) without a hold check, so the chip can drive
+them from any clock or none.
+
+What each reset does alone is summarized below. The minimum lengths apply
+to each reset alone and to both together.
+
+============= ============== =================================== ============================
+Reset         Minimum low    Alone, it clears                    Outputs while low
+============= ============== =================================== ============================
+``rst_n``     60 ns (9       every core register but the read    ``up_ready``,
+              ``clk``, 3     data register: keys, round-0 keys,  ``dn0_valid``,
+              ``reg_clk``    IVs, counters, stream states, keys  ``dn1_valid``, ``fuse_req``,
+              cycles)        valid, FIFO pointers, the data      ``bist_done``, ``bist_fail``
+                             path, the fuse constant and the     low
+                             BIST status
+``reg_rst_n`` 28.6 ns (4     the front end's request and         ``reg_ack`` low,
+              ``clk``, 2     acknowledge state                   ``reg_rdata`` 0
+              ``reg_clk``
+              cycles)
+============= ============== =================================== ============================
+
+A core reset alone leaves the front end as it is. The downstream valid
+signals fall at the assertion without a handshake, and the words inside
+the block are lost, so the link logic must take a core reset as the end
+of every transfer. After the release every stream is disabled with keys
+invalid, a BIST run in progress is abandoned, and the fuse loader reads
+the constant again. The macros keep their contents, but nothing that
+refers to them survives, so software must load keys and enable streams
+again, after ``FUSE_STATUS[0]`` is set. A register request made during
+the reset is held and carried out after the release.
+
+A register-port reset alone leaves the core as it is, so streams, keys
+and traffic continue. The host must keep ``reg_req`` low until
+``reg_rst_n`` has risen. A transfer caught by the reset is carried out
+entirely or not at all, and the host repeats it if it needs it. The
+detailed rules are given in *Ochre-HRC cipher block: interface*,
+sections 2.2 to 2.4.
+
+5. Test
+=======
+
+5.1 Test controls
+-----------------
+
+The test controls take the values below in each mode. ``test_mode`` and
+``scan_en`` are static in every mode and are held by case analysis in
+timing.
+
+============= ======== ========= ======== ==============================================
+Port          ``func`` ``shift`` ``bist`` Effect of 1
+============= ======== ========= ======== ==============================================
+``test_mode`` 0        1         0        resets bypass their synchronizers, every macro
+                                          is idle, the fuse loader is idle with
+                                          ``fuse_req`` low
+``scan_en``   0        1         0        every flop takes its scan input and every
+                                          clock gate is open
+``bist_en``   0        0         1        a level that starts a BIST run, synchronized
+                                          to ``clk``
+============= ======== ========= ======== ==============================================
+
+Capture (``test_mode`` 1, ``scan_en`` 0) is not constrained as a mode of
+its own, so capture clocks should be given at the shift period.
+
+5.2 Entry to test
+-----------------
+
+Scan can read every flop, including the fuse constant and any key loaded
+before ``test_mode`` rose. The chip's test controller must therefore
+assert ``rst_n`` and ``reg_rst_n`` on entry to test mode, each for at
+least its minimum length, before the first shift clock (*Ochre-HRC cipher
+block: specification*, section 6.3). Both resets must also be asserted on
+leaving test mode, because scan leaves every register in an arbitrary
+state.
+
+5.3 Scan chains
+---------------
+
+Every flop is a scan flop. The chains of run r05 are listed below. They
+are stitched by placement, so their order is that of the final run and
+their lengths follow its netlist.
+
+======== =========== =============== ================ ===================
+Chain    Clock       Input           Output           Flops (run r05)
+======== =========== =============== ================ ===================
+0        ``reg_clk`` ``scan_in[0]``  ``scan_out[0]``  88
+1 to 6   ``clk``     ``scan_in[n]``  ``scan_out[n]``  671 each
+7        ``clk``     ``scan_in[7]``  ``scan_out[7]``  672
+Total                                                 4,786
+======== =========== =============== ================ ===================
+
+Shift runs with both clocks at 20 MHz, and the longest chain takes 672
+shift clocks.
+
+5.4 Memory BIST
+---------------
+
+A BIST run tests all ten macros at once through their BIST ports with
+March C- and four data backgrounds, at the core clock. It proceeds as
+follows:
+
+1. With ``test_mode`` at 0 and the core out of reset, the chip raises
+   ``bist_en`` and holds it high.
+2. The block disables every stream, flushes every FIFO, clears every keys
+   valid flag and abandons any key expansion. It lets the engine drain,
+   then switches the macros to their BIST ports with idle cycles before
+   and after the switch.
+3. The March test runs for 10,240 operation cycles (about 73 us).
+4. The macros switch back, and ``bist_done`` rises within 11,000 ``clk``
+   cycles of the synchronized rise of ``bist_en``, with ``bist_fail`` set
+   if any macro failed. ``BIST_STATUS[25:16]`` gives the flag of each
+   macro.
+5. The chip lowers ``bist_en``. The core then resumes with every stream
+   disabled and keys invalid, and software loads keys again.
+
+``bist_done`` and ``bist_fail`` hold until the next run or a core reset.
+A run, once started, always completes, and a core reset abandons it.
+During a run the register port stays available, and upstream words pass
+to both links unchanged because no stream runs. ``bist_en`` must be low
+while ``test_mode`` is 1.
+
+6. Port budgets
+===============
+
+The block is timed with the external delays below at the slow and fast
+corners. Each budget counts from the mean clock arrival at the block's
+registers (section 3). The reference of every input and output delay is
+the clock pin of the register whose arrival is nearest the mean at every
+corner, not the clock port. An input delay is the time the chip takes
+from that edge to the pin, and an output delay the time the chip needs
+from the pin to its capturing register, setup included. Every minimum
+delay is 0 ns, so the block meets hold against an external path of zero
+delay.
+
+================== ===================================== =========== ========== ======== ========
+Interface          Ports (inputs / outputs)              Clock       Modes      Input    Output
+                                                                                max (ns) max (ns)
+================== ===================================== =========== ========== ======== ========
+Upstream           ``up_valid``, ``up_data``,            ``clk``     func, bist 2.9      2.9
+                   ``up_sof`` / ``up_ready``
+Downstream         ``dn0_ready``, ``dn1_ready`` /        ``clk``     func, bist 3.6      3.6
+                   ``dn0_valid``, ``dn0_data``,
+                   ``dn0_sof`` and the same of ``dn1_``
+Fuse bus           ``fuse_ack``, ``fuse_rdata`` /        ``clk``     func, bist 2.6      2.6
+                   ``fuse_req``, ``fuse_addr``
+Register port      ``reg_req``, ``reg_we``,              ``reg_clk`` func, bist 9.0      9.0
+                   ``reg_addr``, ``reg_wdata`` /
+                   ``reg_ack``, ``reg_rdata``
+Scan chain 0       ``scan_in[0]`` / ``scan_out[0]``      ``reg_clk`` func, bist 2.9      2.9
+Scan chains 1 to 7 ``scan_in[7:1]`` /                    ``clk``     func, bist 2.9      2.9
+                   ``scan_out[7:1]``, ``bist_done``,
+                   ``bist_fail``
+Shift              every clocked port above              its clock   shift      10.0     10.0
+================== ===================================== =========== ========== ======== ========
+
+The electrical conditions and the remaining constraints at the boundary
+are listed below.
+
+=============================== ==========================================================
+Item                            Constraint
+=============================== ==========================================================
+Driver of every input           ``sg13g2_buf_4``, output ``X``
+Load on every port              10 fF
+Uncertainty, every clock        0.2 ns setup, 50 ps hold
+On-chip variation               5% early and late, on cells and nets
+``rst_n``, ``reg_rst_n``        7.142 ns from the port (10 ns in shift), no hold check
+``bist_en``                     0 in ``func``, 1 in ``bist``, 10 ns from the port in
+                                ``shift`` with no hold check
+``test_mode``, ``scan_en``      static, set by mode (section 5.1)
+=============================== ==========================================================
+
+No path runs combinationally from an input port to an output port, except
+that ``test_mode`` forces ``fuse_req`` low.
+
+7. Supply
+=========
+
+Each rail is fed from the chip grid by five TopMetal2 taps, three on the
+south edge and two on the north edge west of the keep-out, and these are
+the only sources in the block's IR analysis. A tap is a 20 x 5 um pin on
+the outermost TopMetal2 strap of its rail along that edge. The south taps
+sit at 17%, 50% and 83% of the die width, and the north taps at 25% and
+75% of the distance from the west edge to the keep-out.
+
+The tap centres in run r05 are listed below.
+
+======= ====== ============ ============
+Rail    Edge   x (um)       y (um)
+======= ====== ============ ============
+VDD     south  417.38       17.62
+VDD     south  1,227.60     17.62
+VDD     south  2,037.82     17.62
+VDD     north  403.80       1,517.62
+VDD     north  1,211.40     1,517.62
+VSS     south  417.38       27.62
+VSS     south  1,227.60     27.62
+VSS     south  2,037.82     27.62
+VSS     north  403.80       1,507.62
+VSS     north  1,211.40     1,507.62
+======= ====== ============ ============
+
+Note that the VSS taps lie on the second strap from each edge, 10 um
+inside the VDD taps. The outermost VDD strap runs along the whole south
+edge (x 29.26 to 2,431.46 um) and along the north edge west of the
+keep-out (x 29.26 to 1,591.46 um), on the same layer. In run r05 a chip
+TopMetal2 wire can therefore reach a VSS tap from the die edge only by
+crossing the VDD strap. This is an open item of the grid.
+
+The peak load is 1.25 times the higher of the full-rate workload and a
+concurrent BIST of all ten macros, and the BIST sets it. The peak load
+and the grid's results at that load in run r05 are listed below. The
+flow does not report the current of each tap.
+
+=================================== ======================================== ======
+Figure                              Value                                    Run
+=================================== ======================================== ======
+Peak load, typical corner, estimate 166.9 mW, 139.1 mA a rail                r05
+Static IR drop at peak load         15.47 mV VDD, 15.22 mV VSS               r05
+Current density at peak load        0.41 of 70% of the LEF limit             r05
+=================================== ======================================== ======
+
+The limit of 2% of the supply (24 mV) on each rail is the block's own
+share of the IR budget, measured from the taps. The drop of the chip grid
+from its supply to the taps adds to it, so the chip must budget its own
+grid for the sum, and the 8.5 mV (VDD) and 8.8 mV (VSS) left below the
+limit in run r05 stay with the block.
+
+8. Keep-out
+===========
+
+The fuse bank is placed by the chip in the north-east corner of the
+block's outline, next to its pad, and the block leaves that corner
+empty. The keep-out of run r05 is described below.
+
+=========================== ==========================================================
+Item                        Value
+=========================== ==========================================================
+Box                         x 1,615.20 to 2,455.20 um, y 861.84 to 1,534.68 um, up to
+                            the north and east die edges
+Size                        840.00 x 672.84 um, 15.0% of the outline
+Routing obstructions        Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
+Placement                   blocked for cells and macros
+TopMetal2                   not obstructed
+Block content               none (no cell, signal wire, supply strap or via)
+=========================== ==========================================================
+
+The specification does not say what may cross the keep-out. The
+obstructions reserve Metal1 to TopMetal1 for the fuse bank and its
+wiring, and the block's own TopMetal2 straps stop short of the corner,
+so the chip may route over it on TopMetal2 only. In run r05 the fuse
+pins sit on the north edge about 293 um west of the keep-out, so the
+fuse bus runs outside the block between the bank and the pins, within
+the 2.6 ns budgets of section 6.
+
+9. Sign-off figures
+===================
+
+The block has not yet signed off. The table below holds the figures of
+the sign-off of run r05 (commit dc5a24b), which will be replaced by those
+of the final sign-off run. A figure that the records of run r05 do not
+give is marked not reported.
+
+================================== =========== ======================================== ======
+Figure                             Limit       Value                                    Run
+================================== =========== ======================================== ======
+Setup slack, slow corner           >= 0        -1.63 ns, 19 endpoints (fails)           r05
+Setup slack, typical corner        >= 0        met, figure not reported                 r05
+Setup slack, fast corner           >= 0        not reported                             r05
+Hold slack, slow corner            >= 0        not reported                             r05
+Hold slack, typical corner         >= 0        not reported                             r05
+Hold slack, fast corner            >= 0        -0.139 ns, 3 endpoints, worst of every   r05
+                                               corner and mode (fails)
+Port skew                          <= 0.5 ns   0.61 ns (fails)                          r05
+Clock skew, ``clk``, slow corner   none        1.07 ns, routed, before the routed       r05
+                                               repair
+Power, workload                    none        42.8 mW                                  r05
+Static IR drop, workload           <= 1.6%     0.55% (6.6 mV)                           r05
+Static IR drop, peak load          <= 24 mV    15.47 mV VDD, 15.22 mV VSS               r05
+DRC                                clean       5 Metal4 spacing markers over the top    r05
+                                               key macro (fails)
+LVS                                clean       1 short of VDD, VSS and a clock net      r05
+                                               (fails)
+Verdict                            SIGNOFF     not signed off                           r05
+                                   PASS
+================================== =========== ======================================== ======
