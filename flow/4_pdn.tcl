@@ -60,7 +60,7 @@ set top_metal2 [$tech findLayer TopMetal2]
 set dbu        [$block getDbUnitsPerMicron]
 set die        [$block getDieArea]
 set ko_left    [$die xMax]
-foreach obstruction [$block getObstructions] {
+foreach obstruction [keepout_obstructions] {
     set ko_left [expr {min($ko_left, [[$obstruction getBBox] xMin])}]
 }
 # centres on twice the manufacturing grid, so both pin edges are on it
@@ -115,5 +115,8 @@ puts [exec cat $reports/4_pdn_sources.toml]
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Signal wires stay off the layers that the macros fill (common.tcl).
+obstruct_macro_routing
 
 write_db $flow_dir/4_pdn.odb

@@ -22,6 +22,73 @@ repair_design
 detailed_placement
 
 # ----------------------------------------------------------------------
+# Clock gates along the bands
+# ----------------------------------------------------------------------
+
+# A band's capture gate clocks 64 registers spread along a 784 um macro
+# edge. Built from one gate, its tree ran buffers across the macros and
+# gave 829 ps of clock slew at the typical corner (run r05). Each gate
+# whose registers spread wider than CTS_GATE_SPAN um is cloned, one clone
+# for each group of at most CTS_GATE_GROUP registers, placed among them.
+# The clones share the gate's clock, enable and test-enable nets.
+proc gated_sinks {gate} {
+    return [sink_iterms [[$gate findITerm GCLK] getNet]]
+}
+
+proc pin_span {pins} {
+    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE)]
+set clone_count 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} continue
+    set sinks [gated_sinks $gate]
+    if {[llength $sinks] <= $::env(CTS_GATE_GROUP)} continue
+    if {[pin_span $sinks] <= [um $::env(CTS_GATE_SPAN)]} continue
+    set groups [split_pins $sinks $::env(CTS_GATE_GROUP)]
+    set index 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        if {$index == 0} {
+            # the gate itself takes the first group
+            $gate setLocation {*}$place
+            foreach iterm $sinks {
+                if {$iterm ni $group} { $iterm disconnect }
+            }
+        } else {
+            set name [$gate getName]_clone_$index
+            set clone [odb::dbInst_create $block $gate_master $name]
+            $clone setLocation {*}$place
+            $clone setPlacementStatus PLACED
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set output [odb::dbNet_create $block ${name}_clk]
+            $output setSigType CLOCK
+            [$clone findITerm GCLK] connect $output
+            foreach iterm $group { $iterm connect $output }
+            incr clone_count
+        }
+        incr index
+    }
+}
+puts "clock gates: $clone_count clones added"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------
 
@@ -36,7 +103,12 @@ foreach iterm $macro_pins {
 
 # The kit's fanout limit of 8 binds clock nets too, so leaves take at
 # most 8 sinks and the trunk is buffered every 100 um.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
+# The builder's obstruction handling took each macro pair and its band
+# for one obstruction and moved the bands' tree buffers north of the top
+# macro or east of the strip, whose wires then crossed the macros. It is
+# off, and the legalizer moves any buffer that lands on a macro.
+clock_tree_synthesis -no_obstruction_aware \
+    -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none
@@ -91,22 +163,6 @@ proc clock_nets {} {
         }
     }
     return $found
-}
-
-# Halves a set of pins at the median of its wider extent until each part
-# is within the limit.
-proc split_pins {pins limit} {
-    if {[llength $pins] <= $limit} { return [list $pins] }
-    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index  [expr {$span_x >= $span_y ? 1 : 2}]
-    set sorted [lsort -integer -command [list apply {{index a b} {
-        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
-    }} $index] $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_pins [lrange $sorted 0 $half-1] $limit] [split_pins [lrange $sorted $half end] $limit]]
 }
 
 # The tree builder leaves some gated roots with 16 or 32 loads, over the

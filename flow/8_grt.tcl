@@ -43,10 +43,11 @@ set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_slack  [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                            [sta::worst_slack_scene [sta::find_scene fast] min])}]
 
-# Setup repair here is slow, so it runs only on misses that sizing can
-# close. Larger misses go back to placement and the RTL.
-set setup_repair [expr {$setup_slack < 0 && $setup_slack > -$::env(GRT_SETUP_REPAIR_LIMIT) * 1e-9}]
-if {$setup_repair}    { repair_timing -setup -setup_margin 0.0 -max_utilization 70 }
+# Nets that the router sends around the macro columns are longer than
+# the placement estimate, by up to 2 ns of delay on the round loop of
+# the unit beside the key bands, so setup is repaired here on the routed
+# estimate.
+if {$setup_slack < 0} { repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_utilization 70 }
 if {$hold_slack < 0}  { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -max_utilization 70 }
 global_route -start_incremental
 detailed_placement

@@ -10,6 +10,9 @@ export CTS_ROOT_BUF         = sg13g2_buf_16
 export CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
+# clock gates whose registers spread wider are cloned, one a group
+export CTS_GATE_GROUP       = 16
+export CTS_GATE_SPAN        = 150
 export CTS_BUF_DISTANCE     = 200
 export CTS_SPLIT_BUF        = sg13g2_buf_8
 export CTS_DELAY_BUF        = sg13g2_buf_2
@@ -37,9 +40,11 @@ export MIN_CLOCK_LAYER      = Metal2
 export GRT_ADJUST_METAL2    = 0.15
 export GRT_ADJUST_METAL3    = 0.3
 export GRT_ADJUST_UPPER     = 0.0
-export GRT_CONGESTION_ITERATIONS = 10
+# With the macros obstructed, 10 passes left nets running over the top key
+# macro where no track is free; 60 passes rerouted them around the column
+# (45 overflow left, at the key band's mouth, run r05 tree database).
+export GRT_CONGESTION_ITERATIONS = 50
 export GRT_ALLOW_CONGESTION = 1
-export GRT_SETUP_REPAIR_LIMIT = 0.3
 export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_ITERATIONS   = 5
 export ANTENNA_MARGIN       = 15

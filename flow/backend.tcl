@@ -70,6 +70,22 @@ proc strip_buffer_chains {} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -max_utilization 70
 }
 
+# Halves a set of pins at the median of its wider extent until each part
+# is within the limit.
+proc split_pins {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
+    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index  [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -command [list apply {{index a b} {
+        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+    }} $index] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 $half-1] $limit] [split_pins [lrange $sorted $half end] $limit]]
+}
+
 proc sink_iterms {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -244,7 +260,7 @@ proc stage_report {stage} {
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
     set boxes [dict create]
-    foreach obstruction [$block getObstructions] {
+    foreach obstruction [keepout_obstructions] {
         set box [$obstruction getBBox]
         dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
             [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]

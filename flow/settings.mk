@@ -13,8 +13,10 @@ export CELL_LEF            = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SRAM_MACROS         = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export SRAM_LEFS           = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 export SLOW_CELL_LIB       = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export TYP_CELL_LIB        = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export FAST_CELL_LIB       = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SLOW_SRAM_LIBS      = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export TYP_SRAM_LIBS       = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 export FAST_SRAM_LIBS      = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 export THREADS             = 4
@@ -63,6 +65,8 @@ export CORE_MARGIN         = 15.12
 export SITE                = CoreSite
 export MACRO_BAND          = 130
 export MACRO_HALO          = 4
+# open strip along each macro's pin edge on Metal2, um (pins are 0.26 um deep)
+export MACRO_PIN_STRIP     = 1.0
 export TRACK_PITCH_X       = 0.48
 export TRACK_PITCH_Y       = 0.42
 export SIGNAL_LAYERS       = Metal1 Metal2 Metal3 Metal4 Metal5

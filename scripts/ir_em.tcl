@@ -23,7 +23,11 @@ proc um {value} {
 
 # The keep-out's west edge bounds the north taps.
 set keepout_west [$die xMax]
+set die_box [$block getDieArea]
 foreach obstruction [$block getObstructions] {
+    # the keep-out reaches the die's north-east corner; macro obstructions do not
+    set box [$obstruction getBBox]
+    if {[$box xMax] != [$die_box xMax] || [$box yMax] != [$die_box yMax]} continue
     set keepout_west [expr {min($keepout_west, [[$obstruction getBBox] xMin])}]
 }
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
