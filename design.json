@@ -1,6 +1,7 @@
 {
   "top": "hrc_cipher",
   "files": [
+    "rtl/hrc_bist_data.sv",
     "rtl/hrc_cipher.sv",
     "rtl/hrc_clock_gate.sv",
     "rtl/hrc_datapath.sv",

@@ -253,10 +253,32 @@ form. Each is open.
      - low
      - The history is now a view of the two delay stages' entry bits,
        so the duplicate register is gone (after the RTL freeze; the
-       rtl check's report is the reason).
+       rtl check's report is the reason). The stages are read through
+       named structs, because Icarus stops on a member of an unpacked
+       array element.
      - Sequential equivalence with the frozen engine
        (``tests/equiv/engine_change.tcl``, 5,809 points proved); rtl
        check on the new scan netlist.
+   * - D5
+     - The 64x64 and 256x64 macro wrappers each held their own copy of
+       the BIST data background select, its inversion by pattern bit 2
+       and the read-data compare. A fix to one copy alone would make the
+       key macros and the FIFO macros write or expect different data.
+       The copies also differed in the address range check, which only
+       the 64x64 wrapper had (lowest 64 of the controller's 256 words).
+     - low
+     - One module without registers (``hrc_bist_data``) holds the range
+       check, the data pattern and the compare. Both wrappers instantiate
+       it, with the macro's address width (6 or 8 bits) as a parameter.
+       Every register keeps its name and wrapper (after the RTL freeze;
+       the duplicated code is the reason). Package functions were not
+       used because Verilator places no line or branch coverage points
+       in them.
+     - Sequential equivalence of each wrapper with its frozen copy, macro
+       input pins compared (``tests/equiv/sram_wrappers.tcl``, 485 and
+       488 points proved). ``test=bist``, and the sign-off bench,
+       coverage and mutants on the new RTL (15 of 15 items, 99.3% of
+       lines, 98.7% of branches, 30 of 30 and 18 of 20 mutants caught).
 
 2. Checked and found sound
 ==========================

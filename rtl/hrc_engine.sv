@@ -205,7 +205,12 @@ module hrc_engine #(
   // The issues of the last two cycles are the entry bits of the first two
   // delay stages. A separate register for them was merged with these by
   // synthesis, which left the stages' entry bits without their names.
-  assign recent_issue = {step_delay[1].entry, step_delay[0].entry};
+  step_t first_step;
+  step_t second_step;
+
+  assign first_step   = step_delay[0];
+  assign second_step  = step_delay[1];
+  assign recent_issue = {second_step.entry, first_step.entry};
 
   step_t loop_step;
 

@@ -23,30 +23,32 @@ module hrc_sram_256x64 (
   output logic        bist_fail
 );
 
+  localparam int unsigned BIST_ADDRESS_BITS = 8;
+
   logic [63:0] macro_dout;
-  logic [63:0] background;
   logic [63:0] pattern_data;
   logic        macro_men;
   logic        macro_bist_men;
   logic        mismatch;
   logic        read_issued;
   logic        capture_clk;
+  logic        in_range;
 
   // Held idle in test mode, in shift and capture alike
   assign macro_men      = men & ~test_mode;
-  assign macro_bist_men = bist_men & ~test_mode;
+  assign macro_bist_men = bist_men & in_range & ~test_mode;
 
-  // BIST data background
-  always_comb begin
-    case (bist_pattern[1:0])
-      2'd0:    background = '0;
-      2'd1:    background = {32{2'b01}};
-      2'd2:    background = {16{4'b0011}};
-      default: background = {8{8'b0000_1111}};
-    endcase
-  end
-
-  assign pattern_data = background ^ {64{bist_pattern[2]}};
+  // BIST address range, data and compare
+  hrc_bist_data #(
+    .ADDRESS_BITS (BIST_ADDRESS_BITS)
+  ) u_bist_data (
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .rdata        (rdata),
+    .in_range     (in_range),
+    .pattern_data (pattern_data),
+    .mismatch     (mismatch)
+  );
 
   // Macro
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
@@ -64,7 +66,7 @@ module hrc_sram_256x64 (
     .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr[7:0]),
+    .A_BIST_ADDR (bist_addr[BIST_ADDRESS_BITS-1:0]),
     .A_BIST_DIN  (pattern_data),
     .A_BIST_BM   ({64{1'b1}})
   );
@@ -95,10 +97,8 @@ module hrc_sram_256x64 (
     end
   end
 
-  // BIST compare
+  // BIST fail flag
   // In a compare cycle the pattern lines carry the expected data of the read two cycles earlier.
-  assign mismatch = |(rdata ^ pattern_data);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
