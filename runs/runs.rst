@@ -31,6 +31,11 @@ r05d  7b1dfb3      global route  2            -1.881    -110.6    -0.029      19
 r05e  7b1dfb3      routed        2            -3.813    -182.1    -0.230      194        174       not recorded
 r05f  dc5a24b      GDS after ECO 2            -1.762    -34.74    -0.033      194        304       744,728
 r06   7b1dfb3*     global route  2            -0.850    -47.15    +0.008      1,162      not run   741,106
+r07b  b6dd7b2      placement     2            +0.061    0         not timed   not run    not run   663,976
+r07c  b6dd7b2      clock tree    2            -0.260    -2.879    +0.035      not run    not run   736,336
+r07d  b6dd7b2      global route  2            -0.492    -19.21    -0.004      0          not run   744,392
+r07e  b6dd7b2      routed        2            -2.175    -104.2    -0.290      0          0         not recorded
+r07f  b6dd7b2      GDS after ECO 2            -1.487    -15.92    +0.025      0          0         748,467
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -43,8 +48,9 @@ Records:
 - r03: *Run r03: first pass to a GDS*
 - r04: *Run r04: second pass to a GDS and sign-off*
 - r05 and r06: *Run r05: table S-box at two round units, to GDS*
+- r07 and r08: *Run r07: routing kept off the macros, to GDS*
 
-The file ``signoff.csv`` holds the main figures of run r05 as the
+The file ``signoff.csv`` holds the main figures of run r07 as the
 sign-off command writes them (``signoff run ... --record``), against
 which its record check compares later runs.
 
