@@ -14,8 +14,8 @@ core clock ``clk`` runs at 140 MHz, and the register port has its own
 clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
 modes: functional (``func``), scan shift (``shift``, both clocks at
 20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
-level of 46,138 cells after synthesis (48,338 in the final database of
-run r05) and ten SRAM macros, on a rectangular outline of
+level of 45,979 cells after synthesis (47,257 placed in the final
+database of run r07) and ten SRAM macros, on a rectangular outline of
 2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
 the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
 and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
@@ -89,23 +89,24 @@ arrival. The ten macro clock pins are clocked ahead of the registers
 on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
 not counted in the mean.
 
-The insertion delays of run r05 are listed below, from the final
+The insertion delays of run r07 are listed below, from the final
 database after the routed repair, extracted with the kit's rules. The
-slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C
-(-55 C for the macros). The flow does not report the typical corner.
-These figures will be replaced by those of the final run.
+slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
+the fast corner 1.32 V and -40 C (-55 C for the macros). The minimum and
+maximum come from the flow, which reports the slow and fast corners; the
+typical mean comes from the sign-off run.
 
 =========== ======== ========= =========== ========== ========== ======
 Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
 =========== ======== ========= =========== ========== ========== ======
-``clk``     slow     4,698     2.764       2.513      3.641      r05
-``clk``     typical  4,698     not         not        not        r05
-                               reported    reported   reported
-``clk``     fast     4,698     1.150       1.023      1.709      r05
-``reg_clk`` slow     88        0.575       0.568      0.592      r05
-``reg_clk`` typical  88        not         not        not        r05
-                               reported    reported   reported
-``reg_clk`` fast     88        0.239       0.234      0.248      r05
+``clk``     slow     4,698     2.390       1.981      3.727      r07
+``clk``     typical  4,698     1.496       not        not        r07
+                                           reported   reported
+``clk``     fast     4,698     0.993       0.820      1.732      r07
+``reg_clk`` slow     88        0.563       0.555      0.570      r07
+``reg_clk`` typical  88        0.357       not        not        r07
+                                           reported   reported
+``reg_clk`` fast     88        0.236       0.229      0.241      r07
 =========== ======== ========= =========== ========== ========== ======
 
 4. Resets
@@ -299,7 +300,7 @@ the outermost TopMetal2 strap of its rail along that edge. The south taps
 sit at 17%, 50% and 83% of the die width, and the north taps at 25% and
 75% of the distance from the west edge to the keep-out.
 
-The tap centres in run r05 are listed below.
+The tap centres in runs r05 and r07 (one floorplan) are listed below.
 
 ======= ====== ============ ============
 Rail    Edge   x (um)       y (um)
@@ -319,28 +320,28 @@ VSS     north  1,211.40     1,507.62
 Note that the VSS taps lie on the second strap from each edge, 10 um
 inside the VDD taps. The outermost VDD strap runs along the whole south
 edge (x 29.26 to 2,431.46 um) and along the north edge west of the
-keep-out (x 29.26 to 1,591.46 um), on the same layer. In run r05 a chip
+keep-out (x 29.26 to 1,591.46 um), on the same layer. A chip
 TopMetal2 wire can therefore reach a VSS tap from the die edge only by
 crossing the VDD strap. This is an open item of the grid.
 
 The peak load is 1.25 times the higher of the full-rate workload and a
 concurrent BIST of all ten macros, and the BIST sets it. The peak load
-and the grid's results at that load in run r05 are listed below. The
+and the grid's results at that load in run r07 are listed below. The
 flow does not report the current of each tap.
 
 =================================== ======================================== ======
 Figure                              Value                                    Run
 =================================== ======================================== ======
-Peak load, typical corner, estimate 166.9 mW, 139.1 mA a rail                r05
-Static IR drop at peak load         15.47 mV VDD, 15.22 mV VSS               r05
-Current density at peak load        0.41 of 70% of the LEF limit             r05
+Peak load, typical corner, estimate 168.4 mW, 140.3 mA a rail                r07
+Static IR drop at peak load         15.68 mV VDD, 15.45 mV VSS               r07
+Current density at peak load        0.42 of 70% of the LEF limit             r07
 =================================== ======================================== ======
 
 The limit of 2% of the supply (24 mV) on each rail is the block's own
 share of the IR budget, measured from the taps. The drop of the chip grid
 from its supply to the taps adds to it, so the chip must budget its own
-grid for the sum, and the 8.5 mV (VDD) and 8.8 mV (VSS) left below the
-limit in run r05 stay with the block.
+grid for the sum, and the 8.3 mV (VDD) and 8.6 mV (VSS) left below the
+limit in run r07 stay with the block.
 
 8. Keep-out
 ===========
@@ -373,30 +374,27 @@ the 2.6 ns budgets of section 6.
 ===================
 
 The block has not yet signed off. The table below holds the figures of
-the sign-off of run r05 (commit dc5a24b), which will be replaced by those
-of the final sign-off run. A figure that the records of run r05 do not
-give is marked not reported.
+the sign-off of run r07 (scripts of commit b6dd7b2), which will be
+replaced by those of the final sign-off run.
 
 ================================== =========== ======================================== ======
 Figure                             Limit       Value                                    Run
 ================================== =========== ======================================== ======
-Setup slack, slow corner           >= 0        -1.63 ns, 19 endpoints (fails)           r05
-Setup slack, typical corner        >= 0        met, figure not reported                 r05
-Setup slack, fast corner           >= 0        not reported                             r05
-Hold slack, slow corner            >= 0        not reported                             r05
-Hold slack, typical corner         >= 0        not reported                             r05
-Hold slack, fast corner            >= 0        -0.139 ns, 3 endpoints, worst of every   r05
-                                               corner and mode (fails)
-Port skew                          <= 0.5 ns   0.61 ns (fails)                          r05
-Clock skew, ``clk``, slow corner   none        1.07 ns, routed, before the routed       r05
-                                               repair
-Power, workload                    none        42.8 mW                                  r05
-Static IR drop, workload           <= 1.6%     0.55% (6.6 mV)                           r05
-Static IR drop, peak load          <= 24 mV    15.47 mV VDD, 15.22 mV VSS               r05
-DRC                                clean       5 Metal4 spacing markers over the top    r05
-                                               key macro (fails)
-LVS                                clean       1 short of VDD, VSS and a clock net      r05
-                                               (fails)
-Verdict                            SIGNOFF     not signed off                           r05
+Setup slack, slow corner           >= 0        -1.32 ns, 26 endpoints (fails)           r07
+Setup slack, typical corner        >= 0        +1.197 ns                                r07
+Setup slack, fast corner           >= 0        +1.903 ns                                r07
+Hold slack, slow corner            >= 0        +0.204 ns                                r07
+Hold slack, typical corner         >= 0        +0.113 ns                                r07
+Hold slack, fast corner            >= 0        +0.056 ns                                r07
+Port skew                          <= 0.5 ns   0.47 ns                                  r07
+Clock skew, ``clk``, slow corner   none        1.75 ns, routed                          r07
+Clock-pin slew, typical corner     <= 150 ps   231 ps on 6 registers (fails)            r07
+Power, bounding load               none        146.4 mW (workload and each macro's      r07
+                                               BIST draw)
+Static IR drop, bounding load      <= 1.6%     1.22% (14.6 mV)                          r07
+Static IR drop, peak load          <= 24 mV    15.68 mV VDD, 15.45 mV VSS               r07
+DRC                                clean       clean                                    r07
+LVS                                clean       clean                                    r07
+Verdict                            SIGNOFF     not signed off                           r07
                                    PASS
 ================================== =========== ======================================== ======
