@@ -398,3 +398,78 @@ LVS                                clean       clean                            
 Verdict                            SIGNOFF     not signed off                           r07
                                    PASS
 ================================== =========== ======================================== ======
+
+10. Hand-off views
+==================
+
+``make handoff`` writes the views below into ``$(FLOW)/handoff/`` from the final
+database of a flow directory, and then reads each one back with the tool that
+consumes it. The target fails on any error, and on any warning other than
+ORD-2011 (a LEF master without a Liberty cell), which is expected because the
+netlist read-back loads the LEF views only.
+
+.. list-table:: Hand-off views and their read-back
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - View
+     - File
+     - Corner
+     - Read back by
+   * - Layout
+     - ``hrc_cipher.gds``
+     - none
+     - KLayout (one top cell ``hrc_cipher``, no empty cell)
+   * - Abstract
+     - ``hrc_cipher.lef``
+     - none
+     - OpenROAD ``read_lef`` after the kit's technology, cell and SRAM LEF
+   * - Netlist
+     - ``hrc_cipher.v``
+     - none
+     - OpenROAD ``read_verilog``, ``link_design``, and OpenSTA against Liberty
+   * - Netlist with supplies
+     - ``hrc_cipher_pg.v``
+     - none
+     - OpenROAD ``read_verilog``, ``link_design`` (every supply pin connected)
+   * - Timing model
+     - ``hrc_cipher_slow.lib``
+     - slow, 1.08 V, 125 C
+     - OpenSTA ``read_liberty``, alone
+   * - Timing model
+     - ``hrc_cipher_typ.lib``
+     - typical, 1.20 V, 25 C
+     - OpenSTA ``read_liberty``, alone
+   * - Timing model
+     - ``hrc_cipher_fast.lib``
+     - fast, 1.32 V, -40 C
+     - OpenSTA ``read_liberty``, alone
+   * - Parasitics
+     - ``hrc_cipher_slow.spef``
+     - slow (capacitance x1.12)
+     - OpenSTA ``read_spef`` on ``hrc_cipher.v``
+   * - Parasitics
+     - ``hrc_cipher_fast.spef``
+     - fast (capacitance x0.88)
+     - OpenSTA ``read_spef`` on ``hrc_cipher.v``
+   * - Constraints
+     - ``hrc_cipher_func.sdc``
+     - all
+     - OpenSTA ``read_sdc``, ``report_checks`` at slow and fast
+   * - Constraints
+     - ``hrc_cipher_shift.sdc``
+     - all
+     - OpenSTA ``read_sdc``, ``report_checks`` at slow and fast
+   * - Constraints
+     - ``hrc_cipher_bist.sdc``
+     - all
+     - OpenSTA ``read_sdc``, ``report_checks`` at slow and fast
+
+The timing models are written for the functional mode. A BIST model is written
+as ``hrc_cipher_bist_CORNER.lib`` only where its arcs differ from the functional
+model at that corner, which was not the case for runs r05 and r07 (375 arcs on 246 pins at
+every corner, equal in both modes). On run r07 every view read back
+without fault, and the mean clock-to-output of the models is 2.316 ns
+slow, 1.459 ns typical and 0.972 ns fast. The SRAM macros are
+timed by the kit's Liberty at the fast corner at -55 C, while the cells are at
+-40 C.
