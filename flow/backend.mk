@@ -51,7 +51,9 @@ export ANTENNA_MARGIN       = 15
 # The router reached 89 markers by pass 10, and pass 18 stalled for
 # over 25 minutes (run r05), so the passes are capped.
 export DRT_END_ITER         = 15
-export ANTENNA_ROUNDS       = 1
+# one round left 2 nets over the ratio after the routed repair (run r07);
+# the second cleared the 2 left after detailed routing (run r08)
+export ANTENNA_ROUNDS       = 2
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES            = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -64,12 +66,13 @@ KLAYOUT_TECH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 export CELL_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export SRAM_GDS  = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-.PHONY: cts grt drt eco gds final
+.PHONY: cts grt drt eco antenna gds final
 
 cts:   $(FLOW)/7_cts.odb
 grt:   $(FLOW)/8_grt.odb
 drt:   $(FLOW)/9_drt.odb
 eco:   $(FLOW)/10_eco.odb
+antenna: $(FLOW)/11_antenna.odb
 gds:   $(FLOW)/final.gds
 final: gds $(FLOW)/final.png
 
@@ -85,7 +88,10 @@ $(FLOW)/9_drt.odb: $(FLOW)/8_grt.odb flow/9_drt.tcl flow/backend.tcl
 $(FLOW)/10_eco.odb: $(FLOW)/9_drt.odb flow/10_eco.tcl flow/backend.tcl
 	$(TIMED) $(ROUTE_OPENROAD) -log $(LOGS)/10_eco.log flow/10_eco.tcl
 
-$(FLOW)/final.gds: $(FLOW)/10_eco.odb scripts/stream_gds.py
+$(FLOW)/11_antenna.odb: $(FLOW)/10_eco.odb flow/11_antenna.tcl flow/backend.tcl
+	$(TIMED) $(ROUTE_OPENROAD) -log $(LOGS)/11_antenna.log flow/11_antenna.tcl
+
+$(FLOW)/final.gds: $(FLOW)/11_antenna.odb scripts/stream_gds.py
 	$(TIMED) $(PYTHON_EXE) scripts/stream_gds.py $(FLOW)/final.def $@ \
 	    --tech $(KLAYOUT_TECH)/sg13g2.lyt --map $(KLAYOUT_TECH)/sg13g2.map \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS)
