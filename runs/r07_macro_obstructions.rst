@@ -130,10 +130,14 @@ at the tree (against 0.382 ns) and 584 delay buffers, and was dropped.
 
 The routed repair (``10_eco.tcl``, 12.5 minutes) added 177 cells,
 rerouted 1,589 nets and routed them again to zero markers. One antenna
-round left two nets. The full sign-off ran on the final database with
-the RTL of commit 3fa684b, which differs from the run's 05378d3 only by
+round left two nets, which the new last antenna stage
+(``11_antenna.tcl``, commit 7506c92, 4 minutes) gave diodes and routed
+again to zero markers, with slack unchanged. The full sign-off ran on
+the final database with the RTL of commit 3fa684b, which differs from the run's 05378d3 only by
 the shared BIST data module, proved equivalent. Figures at the slow
-corner unless named:
+corner unless named. The r07 column is the final database after the
+antenna stage; its second full sign-off gave the same figures as the
+first, but for antennas:
 
 ========================= ================ ================ =============
 Class                     Run r05          Run r07          r07 verdict
@@ -144,7 +148,7 @@ Clock-pin slew, typical   829 ps, 183 pins 231 ps, 6 pins   open
 Port skew                 0.61 ns          0.47 ns          pass
 Slew / capacitance pins   216 / 24         233 / 23         open
 Router markers, shorts    177, 23          0, 0             pass
-Antenna nets              3                2                open
+Antenna nets              3                0                pass
 DRC markers               5                0                pass
 LVS                       1 short          clean            pass
 rtl                       2 unpaired       6 of 6           pass
@@ -153,9 +157,10 @@ IR drop at bounding load  not judged       1.22%            pass
 
 Power at the bounding load of the locked limits (workload plus each
 macro's BIST draw) is 146.4 mW, and the die-area goal is met. The
-verdict is FAIL only because the pending rows of routing, DRC and LVS
-found nothing to hold, and those rows are now removed. The run was
-recorded (``runs/signoff.csv``).
+first verdict was FAIL rather than OPEN only because the pending rows
+of routing, DRC and LVS found nothing to hold; those rows and the
+antenna row are now removed, and the other misses are open items. The
+second run was recorded (``runs/signoff.csv``).
 
 The project's own checks on the final database: scan shift through all
 8 chains (4,786 flops), BIST of all ten macros with a planted stuck cell
@@ -170,11 +175,57 @@ The flow extracts with the same rules and via resistances as sign-off,
 and its slow and fast SPEF files equal sign-off's line for line. Its
 routed slack still differs: setup -1.487 ns against -1.323 ns (the flow
 is 164 ps pessimistic) and hold +0.025 ns against +0.056 ns at the fast
-corner. The cause of the setup gap was not found in this run.
+corner. On the worst path the gap builds up cell by cell along the
+data path (98 ps by the path's long net, 138 ps at the endpoint), with
+18 ps more launch latency and 27 ps less capture latency in the flow,
+although both read the same parasitics. The flow loads the slow and fast
+corners in one session, and sign-off one corner a session; that
+difference is the likely cause, and it was not tested.
 
-6. Not run
+6. Trials after r07
+===================
+
+The trials below ran on the RTL of commit 3fa684b (equivalent to r07's)
+and were judged at global route, after the repair there; r08 was routed
+as well.
+
+=================================================== ========== ========== ========= ==========
+Trial                                               Tree setup GRT setup  GRT hold  Engine
+                                                    (ns)       (ns)       fast (ns) flops in
+                                                                                    column
+=================================================== ========== ========== ========= ==========
+r07 as run                                          -0.260     -0.492     -0.004    91
+r08: no cell behind the columns' outer macros       +0.010     -1.013     -0.171    71
+r09a: r08 and a placement density of 0.75           -0.071     -1.224     -0.098    86
+r09b: r07's floorplan and a density of 0.75         -0.126     -1.356     -0.173    83
+=================================================== ========== ========== ========= ==========
+
+Run r08 blocked the area north of the west column (but a 30 um strip
+for the port buffers) and the strip between the east column and the
+keep-out, so that no net crosses an outer macro. Detailed routing
+converged to zero markers, but the routed setup fell to -3.265 ns and
+the clock skew rose to 2.38 ns: the placer then filled the bands with
+more engine logic (unit 0's S-box in band B and its key XOR in band A).
+The blockage was dropped. Denser placement did not keep the engine out
+of the bands either.
+
+An always-enabled clock gate at each band's mouth for the band's
+ungated flops (tree on the r07 placement) raised the mean insertion
+delay from 2.22 to 3.49 ns and the skew from 0.38 to 1.14 ns at the
+tree, since the latency balancing then delays every gated tree, and was
+dropped too.
+
+Run r08 also tried two changes to the routed stages. A second antenna
+round after detailed routing cleared the 2 nets that the first left, so
+the routed stages now run two rounds. Placement estimates for the new
+nets of the routed repair, set before the extracted parasitics are read,
+stopped the repair at once::
+
+  [ERROR EST-0104] inconsistent parasitics state
+
+so that change was dropped, and run r08 ended after detailed routing.
+
+7. Not run
 ==========
 
-No run has yet used the two changes made after r07: two antenna rounds
-in the routed stages, and placement estimates for the new nets of the
-routed repair.
+The sign-off DRC did not check metal density.

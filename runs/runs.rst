@@ -16,7 +16,7 @@ without fill.
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 Run   Commit       Stage reached ROUND_UNITS  WNS (ns)  TNS (ns)  Hold (ns)   Overflow   DRC count Cell area (um2)
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
-r01   before e166 placement     2            -0.371    -3.341    not timed   0          not run   not recorded
+r01   before e166  placement     2            -0.371    -3.341    not timed   0          not run   not recorded
 r02   06e8edc      placement     3            -0.135    -0.411    not timed   0          not run   707,298
 r03a  d77b212*     clock tree    3            -0.82     -220      +0.033      not run    not run   not recorded
 r03b  d77b212*     global route  3            -3.70     -673      -0.106      3,716      not run   not recorded
@@ -36,6 +36,11 @@ r07c  b6dd7b2      clock tree    2            -0.260    -2.879    +0.035      no
 r07d  b6dd7b2      global route  2            -0.492    -19.21    -0.004      0          not run   744,392
 r07e  b6dd7b2      routed        2            -2.175    -104.2    -0.290      0          0         not recorded
 r07f  b6dd7b2      GDS after ECO 2            -1.487    -15.92    +0.025      0          0         748,467
+r07g  7506c92      GDS, antenna  2            -1.487    -15.92    +0.025      0          0         748,484
+r08a  3fa684b*     global route  2            -1.013    -19.15    -0.171      0          not run   760,049
+r08b  3fa684b*     routed        2            -3.265    -125.5    -0.509      0          0         not recorded
+r09a  3fa684b*     global route  2            -1.224    -31.41    -0.098      190        not run   not recorded
+r09b  3fa684b*     global route  2            -1.356    -29.15    -0.173      4          not run   not recorded
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -48,7 +53,7 @@ Records:
 - r03: *Run r03: first pass to a GDS*
 - r04: *Run r04: second pass to a GDS and sign-off*
 - r05 and r06: *Run r05: table S-box at two round units, to GDS*
-- r07 and r08: *Run r07: routing kept off the macros, to GDS*
+- r07 to r09: *Run r07: routing kept off the macros, to GDS*
 
 The file ``signoff.csv`` holds the main figures of run r07 as the
 sign-off command writes them (``signoff run ... --record``), against

@@ -19,8 +19,10 @@ the fuse-bank keep-out at the north-east corner, the engine in the middle.
 DRC and LVS, with hold met in every mode and corner. Setup misses by 1.32 ns
 at the slow corner on 26 endpoints of round unit 0, whose flops the placer
 pulls into key band A while their logic lies beyond the top key macro; the
-same detours leave clock slew on 6 registers and slew and capacitance misses.
-Two antenna nets remain. Every miss is listed in `signoff/pending` and below.
+detours of the same kind leave clock slew on 6 registers and slew and
+capacitance misses.
+Antennas are clean after a last antenna stage on the routed block. Every miss
+is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -41,30 +43,30 @@ Each figure names the run and commit that produced it; runs are described in
 | Setup, slow corner, after placement | within 5% of the period (-0.36 ns) | +0.061 ns (kit's extraction RC, ideal clocks) | r07, b6dd7b2 |
 | Scan chains | 8, balanced within 5% | 8, 671 to 672 flops (0.1%), chain 0 of 88 `reg_clk` flops | r07, b6dd7b2 |
 | Clock skew, registers of `clk`, slow corner | | 0.38 ns after the tree, 1.75 ns routed; mean insertion 2.39 ns slow, 1.50 typical, 0.99 fast | r07, b6dd7b2 |
-| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r07, b6dd7b2 |
-| Equivalence, final netlist to synthesized netlist | proved | 6 of 6 items | sign-off equiv, r07, b6dd7b2 |
+| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r07 final, 7506c92 |
+| Equivalence, final netlist to synthesized netlist | proved | 6 of 6 items | sign-off equiv, r07 final, 7506c92 |
 | Final netlist to RTL | proved | 6 of 6 items | sign-off rtl, r07 netlist against the RTL of 3fa684b |
-| Gate-level simulation | 11 runs on both netlists | 22 of 22 pass | sign-off gatesim, r07, b6dd7b2 |
-| Setup, slow corner, routed | >= 0 | -1.32 ns, 26 endpoints in round unit 0 (fails) | sign-off slack, r07, b6dd7b2 |
-| Setup, typical corner, routed | >= 0 | met | sign-off slack, r07, b6dd7b2 |
-| Hold, all corners and modes | >= 0 | met (+0.056 ns worst) | sign-off slack, r07, b6dd7b2 |
-| Clock-pin slew at typical | <= 150 ps | 231 ps on 6 data-path registers (fails) | sign-off clocks, r07, b6dd7b2 |
-| Port skew | <= 0.5 ns | 0.47 ns | sign-off clocks, r07, b6dd7b2 |
-| Slew and capacitance | within Liberty | 233 slew and 23 capacitance pins over at slow (fails) | sign-off electrical, r07, b6dd7b2 |
-| Routing markers and shorts | 0 | 0 (detailed route converged in 5 passes, before any repair) | sign-off routing, r07, b6dd7b2 |
-| Antenna | 0 nets | 2 nets (fails) | sign-off antenna, r07, b6dd7b2 |
-| DRC | clean | clean (the macros are black boxes to the deck) | sign-off drc, r07, b6dd7b2 |
-| LVS | clean | clean | sign-off lvs, r07, b6dd7b2 |
-| Power at the bounding load (workload and each macro's BIST draw) | | 146.4 mW | sign-off power, r07, b6dd7b2 |
-| Static IR drop at the bounding load (locked) | <= 1.6% | 1.22% (14.6 mV) | sign-off ir, r07, b6dd7b2 |
-| Peak load (1.25 x BIST, estimate) | | 168.4 mW, 140.3 mA a rail | make ir-em, r07 final, b6dd7b2 |
-| Static IR drop at peak | <= 2% (24 mV) | 15.68 mV VDD, 15.45 mV VSS (maps in `runs/r07_*.png`) | make ir-em, r07 final, b6dd7b2 |
-| Current density at peak | < 70% of the LEF limit | 0.42 of it (TopVia2, per cut) | make ir-em, r07 final, b6dd7b2 |
-| TM2.bR spacing | 0 | 0 | make tm2-spacing, r07 final GDS, b6dd7b2 |
-| Scan shift through all chains | every bit | 8 chains, 4,786 flops pass, macros idle | make scan-sim, r07 final, b6dd7b2 |
-| BIST on the final netlist | pass, fault found | pass, stuck cell found | make bist-sim, r07 final, b6dd7b2 |
-| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r07 final, RTL of 3fa684b |
-| Floorplan and scan targets on the final database | all | all but engine clearance (95 of 460 engine cells within 100 um of the west column) | make check-floorplan, r07 final, b6dd7b2 |
+| Gate-level simulation | 11 runs on both netlists | 22 of 22 pass | sign-off gatesim, r07 final, 7506c92 |
+| Setup, slow corner, routed | >= 0 | -1.32 ns, 26 endpoints in round unit 0 (fails) | sign-off slack, r07 final, 7506c92 |
+| Setup, typical corner, routed | >= 0 | met | sign-off slack, r07 final, 7506c92 |
+| Hold, all corners and modes | >= 0 | met (+0.056 ns worst) | sign-off slack, r07 final, 7506c92 |
+| Clock-pin slew at typical | <= 150 ps | 231 ps on 6 data-path registers (fails) | sign-off clocks, r07 final, 7506c92 |
+| Port skew | <= 0.5 ns | 0.47 ns | sign-off clocks, r07 final, 7506c92 |
+| Slew and capacitance | within Liberty | 233 slew and 23 capacitance pins over at slow (fails) | sign-off electrical, r07 final, 7506c92 |
+| Routing markers and shorts | 0 | 0 (detailed route converged in 5 passes, before any repair) | sign-off routing, r07 final, 7506c92 |
+| Antenna | 0 nets | 0 (2 nets before the last antenna stage) | sign-off antenna, r07 final, 7506c92 |
+| DRC | clean | clean (the macros are black boxes to the deck) | sign-off drc, r07 final, 7506c92 |
+| LVS | clean | clean | sign-off lvs, r07 final, 7506c92 |
+| Power at the bounding load (workload and each macro's BIST draw) | | 146.4 mW | sign-off power, r07 final, 7506c92 |
+| Static IR drop at the bounding load (locked) | <= 1.6% | 1.22% (14.6 mV) | sign-off ir, r07 final, 7506c92 |
+| Peak load (1.25 x BIST, estimate) | | 168.4 mW, 140.3 mA a rail | make ir-em, r07 final, 7506c92 |
+| Static IR drop at peak | <= 2% (24 mV) | 15.68 mV VDD, 15.45 mV VSS (maps in `runs/r07_*.png`) | make ir-em, r07 final, 7506c92 |
+| Current density at peak | < 70% of the LEF limit | 0.42 of it (TopVia2, per cut) | make ir-em, r07 final, 7506c92 |
+| TM2.bR spacing | 0 | 0 | make tm2-spacing, r07 final GDS, 7506c92 |
+| Scan shift through all chains | every bit | 8 chains, 4,786 flops pass, macros idle | make scan-sim, r07 final, 7506c92 |
+| BIST on the final netlist | pass, fault found | pass, stuck cell found | make bist-sim, r07 final, 7506c92 |
+| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r07 final of 7506c92, RTL of 3fa684b |
+| Floorplan and scan targets on the final database | all | all but engine clearance (95 of 460 engine cells within 100 um of the west column) | make check-floorplan, r07 final, 7506c92 |
 
 The peak-load figures rest on the macros' Liberty energy for BIST and an
 assumed activity for the workload, so they are estimates. The current
@@ -79,19 +81,22 @@ times, run r07), and the per-cut reading is the one the check judges.
   unit's state and loop flops into key band A toward their key bits, and
   puts part of their logic in the row north of the top key macro; the nets
   between them run around the west column. The same effect keeps 95 of 460
-  engine cells within 100 um of the west column. Two placement regions and a
-  move-and-hold of the engine flops failed (record of run r07).
+  engine cells within 100 um of the west column. Two placement regions, a
+  move-and-hold of the engine flops, an empty area behind the columns' outer
+  macros and a denser placement failed (record of run r07).
 - The register tree clusters flops of several west bands into one branch,
   whose wires run around the macros (1.75 ns of routed skew at the slow
-  corner, 231 ps clock-pin slew on 6 registers at typical).
+  corner).
 - 233 slew and 23 capacitance pins over at the slow corner after the routed
-  repair, which estimated its new nets as wire-load nets. The repair stage
-  now estimates them from placement; no run has used that yet.
-- Two antenna nets after the single antenna round of the routed repair; the
-  routed stages now run two rounds, not yet used by a run.
+  repair, which takes the nets it adds for wire-load nets, so long nets
+  around the west column and macro inputs along the bands stay over.
+- Clock-pin slew of 231 ps on 6 transit-stage registers: one clone of their
+  clock gate serves flops in the FIFO 1 and FIFO 2 bands, and its leaf net
+  runs around the east column. The clones are grouped by count and
+  position, not by band.
 - The VSS supply taps sit on the inner TopMetal2 straps, so a chip wire on
   TopMetal2 from the die edge would cross the VDD strap to reach them
-  (integration notes, section 7).
+  (*Ochre-HRC cipher block: integration*, section 7).
 
 The RTL was frozen at commit 9d5469e. Two changes followed, each with a
 report as its reason and a proof of equivalence: the engine's issue history
@@ -138,7 +143,9 @@ Other targets: `make synth`, `make place` (to detailed placement), `make cts`,
 `make grt`, `make drt`, `make eco` (repair on the routed block), `make gds`
 (clock tree to GDS), `make dft-checks` (scan shift, BIST and four-state
 simulations on a netlist), `make peak-load ir-em tm2-spacing` (grid checks),
-`make signoff`.
+`make signoff`, and `make handoff` (the views for chip integration, read back
+by the tools that consume them; *Ochre-HRC cipher block: integration*,
+section 10).
 
 ## Tools
 
@@ -158,5 +165,5 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `flow/` | Yosys and OpenROAD stage scripts and settings |
 | `scripts/` | own checks and report helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration datasheet |
 | `runs/` | run table, run records, layout pictures |
