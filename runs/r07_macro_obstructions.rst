@@ -213,7 +213,10 @@ An always-enabled clock gate at each band's mouth for the band's
 ungated flops (tree on the r07 placement) raised the mean insertion
 delay from 2.22 to 3.49 ns and the skew from 0.38 to 1.14 ns at the
 tree, since the latency balancing then delays every gated tree, and was
-dropped too.
+dropped too. Splitting each clone's group further until it spans at most
+150 um, so that no clone serves two bands, gave 332 clones and 0.33 ns of
+skew at the tree, but -0.815 ns of setup and 1.18 ns of skew at global
+route (r07: -0.492 and 1.06 ns), so it was not kept either.
 
 Run r08 also tried two changes to the routed stages. A second antenna
 round after detailed routing cleared the 2 nets that the first left, so
