@@ -7,17 +7,26 @@
 # ----------------------------------------------------------------------
 
 # Resistance per micron is that of the kit's extraction rules at minimum
-# width. Capacitance per micron is a fit of routed designs to the same
-# rules, with the sign-off spread of +12% at slow and -12% at fast.
+# width. Capacitance per micron is a least-squares fit of each routed
+# signal net's extracted capacitance (the kit's rules, nominal) to its
+# routed length on each layer: 45,797 nets of run r07's final database,
+# with 24%, 40%, 10% and 26% of their length on Metal2 to Metal5
+# (scripts/rc_fit.py). The platform's Metal5 figure (0.857e-4 pF/um,
+# under half the extracted 1.99e-4) had the placement and global-route
+# estimates short by 35 to 45% on nets over 500 um, which run mostly on
+# Metal5, so setup fell 1.7 ns from global to detailed route (run
+# record r10, section 1). Vias take
+# the technology LEF's 20 ohm a cut, which the same fit gives. Each
+# corner takes the sign-off spread of +12% at slow and -12% at fast.
 proc set_corner_rc {} {
     set layers {
         Metal1 6.875e-04 1.0e-10
-        Metal2 4.4e-04   1.69121e-04
-        Metal3 4.4e-04   1.82832e-04
-        Metal4 4.4e-04   1.66454e-04
-        Metal5 4.4e-04   8.57431e-05
+        Metal2 4.4e-04   1.6253e-04
+        Metal3 4.4e-04   1.7969e-04
+        Metal4 4.4e-04   1.7032e-04
+        Metal5 4.4e-04   1.9859e-04
     }
-    set vias {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+    set vias {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
     foreach {corner scale} {slow 1.12 fast 0.88} {
         foreach {layer resistance capacitance} $layers {
             set_layer_rc -corner $corner -layer $layer -resistance $resistance \
@@ -26,8 +35,9 @@ proc set_corner_rc {} {
         foreach {via resistance} $vias {
             set_layer_rc -corner $corner -via $via -resistance $resistance
         }
-        set_wire_rc -corner $corner -signal -resistance 4.4e-04 -capacitance [expr {1.73072e-04 * $scale}]
-        set_wire_rc -corner $corner -clock  -resistance 4.4e-04 -capacitance [expr {1.44812e-04 * $scale}]
+        # placement estimates: the same fit over all layers at once
+        set_wire_rc -corner $corner -signal -resistance 4.4e-04 -capacitance [expr {1.8216e-04 * $scale}]
+        set_wire_rc -corner $corner -clock  -resistance 4.4e-04 -capacitance [expr {1.7846e-04 * $scale}]
     }
 }
 
