@@ -37,8 +37,11 @@ stage_report 8_grt_initial
 # ----------------------------------------------------------------------
 
 # Detours around the west column leave slew and load misses that the
-# placement estimate did not see, so the design is repaired first.
-repair_design
+# placement estimate did not see, so the design is repaired first. The
+# margins cover the estimate's spread against the extraction (a few
+# percent by net length, run record r10), so that the routed block needs
+# little electrical repair, which can only estimate the nets it adds.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_slack  [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                            [sta::worst_slack_scene [sta::find_scene fast] min])}]

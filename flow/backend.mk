@@ -30,6 +30,8 @@ export HOLD_MARGIN          = 0.04
 # repair on the routed block, against extracted wires
 export ECO_SLEW_MARGIN      = 10
 export ECO_CAP_MARGIN       = 10
+# rounds of repair, routing and extraction (one left 234 slew misses, r07)
+export ECO_ROUNDS           = 2
 
 # ----------------------------------------------------------------------
 # Routing
@@ -45,6 +47,8 @@ export GRT_ADJUST_UPPER     = 0.0
 # (45 overflow left, at the key band's mouth, run r05 tree database).
 export GRT_CONGESTION_ITERATIONS = 50
 export GRT_ALLOW_CONGESTION = 1
+export GRT_SLEW_MARGIN      = 20
+export GRT_CAP_MARGIN       = 20
 export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_ITERATIONS   = 5
 export ANTENNA_MARGIN       = 15
@@ -66,7 +70,7 @@ KLAYOUT_TECH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 export CELL_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export SRAM_GDS  = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-.PHONY: cts grt drt eco antenna gds final
+.PHONY: cts grt drt eco antenna gds final congestion
 
 cts:   $(FLOW)/7_cts.odb
 grt:   $(FLOW)/8_grt.odb
@@ -90,6 +94,17 @@ $(FLOW)/10_eco.odb: $(FLOW)/9_drt.odb flow/10_eco.tcl flow/backend.tcl
 
 $(FLOW)/11_antenna.odb: $(FLOW)/10_eco.odb flow/11_antenna.tcl flow/backend.tcl
 	$(TIMED) $(ROUTE_OPENROAD) -log $(LOGS)/11_antenna.log flow/11_antenna.tcl
+
+# The router's congestion map of the global-route database, with the
+# figures of the strip beside each macro column. The heat map is filled
+# only in the GUI, which runs off-screen.
+congestion: $(FLOW)/congestion/congestion.txt
+
+$(FLOW)/congestion/congestion.txt: $(FLOW)/8_grt.odb scripts/congestion_dump.tcl scripts/congestion_map.py
+	rm -rf $(FLOW)/congestion
+	QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=8_grt CONGESTION_OUT=$(FLOW)/congestion \
+	    openroad -gui -threads $(THREADS) -no_init -no_splash -log $(LOGS)/congestion.log scripts/congestion_dump.tcl
+	$(PYTHON) scripts/congestion_map.py $(FLOW)/congestion
 
 $(FLOW)/final.gds: $(FLOW)/11_antenna.odb scripts/stream_gds.py
 	$(TIMED) $(PYTHON_EXE) scripts/stream_gds.py $(FLOW)/final.def $@ \
