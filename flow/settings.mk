@@ -12,19 +12,23 @@ export TECH_LEF            = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export CELL_LEF            = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SRAM_MACROS         = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export SRAM_LEFS           = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
-# Timing views: the copies in OpenROAD-flow-scripts' ihp-sg13g2 platform,
-# which the sign-off command reads. The kit's own copies are a later
-# revision (0.1.4 against 0.1.3) whose input capacitance ranges give up to
-# 13% more load, so the flow read setup 164 ps worse than sign-off on the
-# same parasitics (run r07; run record r10, section 1).
+# Standard-cell timing views: the copies in OpenROAD-flow-scripts'
+# ihp-sg13g2 platform, which the sign-off command reads. The kit's own
+# copies are a later revision (0.1.4 against 0.1.3) whose input
+# capacitance ranges give up to 13% more load, so the flow read setup
+# 164 ps worse than sign-off on the same parasitics (run r07; run record
+# r10, section 1).
 export FLOW_HOME          ?= /opt/orfs/flow
 export VIEW_LIB            = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export SLOW_CELL_LIB       = $(VIEW_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 export TYP_CELL_LIB        = $(VIEW_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
 export FAST_CELL_LIB       = $(VIEW_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
-export SLOW_SRAM_LIBS      = $(foreach m,$(SRAM_MACROS),$(VIEW_LIB)/$(m)_slow_1p08V_125C.lib)
-export TYP_SRAM_LIBS       = $(foreach m,$(SRAM_MACROS),$(VIEW_LIB)/$(m)_typ_1p20V_25C.lib)
-export FAST_SRAM_LIBS      = $(foreach m,$(SRAM_MACROS),$(VIEW_LIB)/$(m)_fast_1p32V_m55C.lib)
+# The platform's SRAM views write the output load limit as a string in
+# farads ("6.4e-14"), which OpenROAD reads as 0 pF (RSZ-0169); the kit's
+# copies differ from them only there (0.064 pF), and are read instead.
+export SLOW_SRAM_LIBS      = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export TYP_SRAM_LIBS       = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+export FAST_SRAM_LIBS      = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 export THREADS             = 4
 
