@@ -14,8 +14,8 @@ core clock ``clk`` runs at 140 MHz, and the register port has its own
 clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
 modes: functional (``func``), scan shift (``shift``, both clocks at
 20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
-level of 45,979 cells after synthesis (47,257 placed in the final
-database of run r07) and ten SRAM macros, on a rectangular outline of
+level of 45,806 cells after synthesis (48,119 placed in the final
+database of run r10c, release 1.0) and ten SRAM macros, on a rectangular outline of
 2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
 the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
 and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
@@ -89,7 +89,7 @@ arrival. The ten macro clock pins are clocked ahead of the registers
 on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
 not counted in the mean.
 
-The insertion delays of run r07 are listed below, from the final
+The insertion delays of run r10c are listed below, from the final
 database after the routed repair, extracted with the kit's rules. The
 slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
 the fast corner 1.32 V and -40 C (-55 C for the macros). The minimum and
@@ -99,14 +99,14 @@ typical mean comes from the sign-off run.
 =========== ======== ========= =========== ========== ========== ======
 Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
 =========== ======== ========= =========== ========== ========== ======
-``clk``     slow     4,698     2.390       1.981      3.727      r07
-``clk``     typical  4,698     1.496       not        not        r07
+``clk``     slow     4,698     2.411       1.923      2.886      r10c
+``clk``     typical  4,698     1.503       not        not        r10c
                                            reported   reported
-``clk``     fast     4,698     0.993       0.820      1.732      r07
-``reg_clk`` slow     88        0.563       0.555      0.570      r07
-``reg_clk`` typical  88        0.357       not        not        r07
+``clk``     fast     4,698     0.993       0.798      1.248      r10c
+``reg_clk`` slow     88        0.548       0.542      0.554      r10c
+``reg_clk`` typical  88        0.348       not        not        r10c
                                            reported   reported
-``reg_clk`` fast     88        0.236       0.229      0.241      r07
+``reg_clk`` fast     88        0.230       0.224      0.236      r10c
 =========== ======== ========= =========== ========== ========== ======
 
 4. Resets
@@ -300,7 +300,7 @@ the outermost TopMetal2 strap of its rail along that edge. The south taps
 sit at 17%, 50% and 83% of the die width, and the north taps at 25% and
 75% of the distance from the west edge to the keep-out.
 
-The tap centres in runs r05 and r07 (one floorplan) are listed below.
+The tap centres in runs r05, r07 and r10c (one floorplan) are listed below.
 
 ======= ====== ============ ============
 Rail    Edge   x (um)       y (um)
@@ -326,22 +326,22 @@ crossing the VDD strap. This is an open item of the grid.
 
 The peak load is 1.25 times the higher of the full-rate workload and a
 concurrent BIST of all ten macros, and the BIST sets it. The peak load
-and the grid's results at that load in run r07 are listed below. The
+and the grid's results at that load in run r10c are listed below. The
 flow does not report the current of each tap.
 
 =================================== ======================================== ======
 Figure                              Value                                    Run
 =================================== ======================================== ======
-Peak load, typical corner, estimate 168.4 mW, 140.3 mA a rail                r07
-Static IR drop at peak load         15.68 mV VDD, 15.45 mV VSS               r07
-Current density at peak load        0.42 of 70% of the LEF limit             r07
+Peak load, typical corner, estimate 169.4 mW, 141.2 mA a rail                r10c
+Static IR drop at peak load         15.69 mV VDD, 15.53 mV VSS               r10c
+Current density at peak load        0.42 of 70% of the LEF limit             r10c
 =================================== ======================================== ======
 
 The limit of 2% of the supply (24 mV) on each rail is the block's own
 share of the IR budget, measured from the taps. The drop of the chip grid
 from its supply to the taps adds to it, so the chip must budget its own
-grid for the sum, and the 8.3 mV (VDD) and 8.6 mV (VSS) left below the
-limit in run r07 stay with the block.
+grid for the sum, and the 8.3 mV (VDD) and 8.5 mV (VSS) left below the
+limit in run r10c stay with the block.
 
 8. Keep-out
 ===========
@@ -373,29 +373,31 @@ the 2.6 ns budgets of section 6.
 9. Sign-off figures
 ===================
 
-The block has not yet signed off. The table below holds the figures of
-the sign-off of run r07 (scripts of commit b6dd7b2), which will be
-replaced by those of the final sign-off run.
+The block is not signed off. The table below holds the figures of the
+sign-off of run r10c, release 1.0 (``make signoff`` on a clean checkout
+of commit 0d3123d); the worst of the three modes is given at each corner.
 
 ================================== =========== ======================================== ======
 Figure                             Limit       Value                                    Run
 ================================== =========== ======================================== ======
-Setup slack, slow corner           >= 0        -1.32 ns, 26 endpoints (fails)           r07
-Setup slack, typical corner        >= 0        +1.197 ns                                r07
-Setup slack, fast corner           >= 0        +1.903 ns                                r07
-Hold slack, slow corner            >= 0        +0.204 ns                                r07
-Hold slack, typical corner         >= 0        +0.113 ns                                r07
-Hold slack, fast corner            >= 0        +0.056 ns                                r07
-Port skew                          <= 0.5 ns   0.47 ns                                  r07
-Clock skew, ``clk``, slow corner   none        1.75 ns, routed                          r07
-Clock-pin slew, typical corner     <= 150 ps   231 ps on 6 registers (fails)            r07
-Power, bounding load               none        146.4 mW (workload and each macro's      r07
+Setup slack, slow corner           >= 0        -0.620 ns, 4 endpoints (fails)           r10c
+Setup slack, typical corner        >= 0        +1.271 ns                                r10c
+Setup slack, fast corner           >= 0        +1.972 ns                                r10c
+Hold slack, slow corner            >= 0        +0.107 ns                                r10c
+Hold slack, typical corner         >= 0        +0.071 ns                                r10c
+Hold slack, fast corner            >= 0        +0.016 ns                                r10c
+Port skew                          <= 0.5 ns   0.42 ns                                  r10c
+Clock skew, ``clk``, slow corner   none        0.96 ns, routed                          r10c
+Clock-pin slew, typical corner     <= 150 ps   152.3 ps on 1 register (fails)           r10c
+Slew and capacitance, slow corner  Liberty     13 slew and 1 capacitance pins over      r10c
+                                               (fails)
+Power, bounding load               none        146.4 mW (workload and each macro's      r10c
                                                BIST draw)
-Static IR drop, bounding load      <= 1.6%     1.22% (14.6 mV)                          r07
-Static IR drop, peak load          <= 24 mV    15.68 mV VDD, 15.45 mV VSS               r07
-DRC                                clean       clean                                    r07
-LVS                                clean       clean                                    r07
-Verdict                            SIGNOFF     not signed off                           r07
+Static IR drop, bounding load      <= 1.6%     1.21% (14.5 mV)                          r10c
+Static IR drop, peak load          <= 24 mV    15.69 mV VDD, 15.53 mV VSS               r10c
+DRC                                clean       clean                                    r10c
+LVS                                clean       clean                                    r10c
+Verdict                            SIGNOFF     not signed off                           r10c
                                    PASS
 ================================== =========== ======================================== ======
 
@@ -467,9 +469,10 @@ netlist read-back loads the LEF views only.
 
 The timing models are written for the functional mode. A BIST model is written
 as ``hrc_cipher_bist_CORNER.lib`` only where its arcs differ from the functional
-model at that corner, which was not the case for runs r05 and r07 (375 arcs on 246 pins at
-every corner, equal in both modes). On run r07 every view read back
-without fault, and the mean clock-to-output of the models is 2.316 ns
-slow, 1.459 ns typical and 0.972 ns fast. The SRAM macros are
-timed by the kit's Liberty at the fast corner at -55 C, while the cells are at
--40 C.
+model at that corner, which was not the case for runs r05, r07 and r10c (375
+arcs on 246 pins at every corner, equal in both modes). On run r10c, release
+1.0, every view read back without fault, and the mean clock-to-output of the
+models is 2.335 ns slow, 1.462 ns typical and 0.968 ns fast. The cells are
+timed by the standard-cell Liberty of OpenROAD-flow-scripts' ihp-sg13g2
+platform, which the sign-off command reads, and the SRAM macros by the kit's
+Liberty, at -55 C at the fast corner while the cells are at -40 C.

@@ -41,6 +41,9 @@ r08a  3fa684b*     global route  2            -1.013    -19.15    -0.171      0 
 r08b  3fa684b*     routed        2            -3.265    -125.5    -0.509      0          0         not recorded
 r09a  3fa684b*     global route  2            -1.224    -31.41    -0.098      190        not run   not recorded
 r09b  3fa684b*     global route  2            -1.356    -29.15    -0.173      4          not run   not recorded
+r10a  8516ee8      GDS after ECO 2            -1.144    -9.590    -0.006      5          0         750,712
+r10b  c88a01b      GDS after ECO 2            -1.085    -30.85    +0.000      3          0         764,579
+r10c  0d3123d      GDS, release  2            -0.621    -1.121    +0.016      0          0         758,552
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -54,10 +57,18 @@ Records:
 - r04: *Run r04: second pass to a GDS and sign-off*
 - r05 and r06: *Run r05: table S-box at two round units, to GDS*
 - r07 to r09: *Run r07: routing kept off the macros, to GDS*
+- r10: *Run r10: flow estimates and views aligned with sign-off*
 
-The file ``signoff.csv`` holds the main figures of run r07 as the
+The file ``signoff.csv`` holds the main figures of run r10c as the
 sign-off command writes them (``signoff run ... --record``), against
 which its record check compares later runs.
+
+Runs r10a to r10c ran ``make signoff`` from clean checkouts on the RTL of
+commit 3fa684b; their rows give the flow's final figures, and the overflow
+column the global router's total overflow before the repair at that stage.
+From r10b on, the flow's wire capacitance is fitted to the extraction, and
+from r10c on it reads sign-off's standard-cell Liberty, so that its final
+setup lies within 1 ps of sign-off's.
 
 From r03 on, timing is with the kit's extraction rules (OpenRCX) and
 propagated clocks; r01 and r02 used the wire estimate of the technology

@@ -10,19 +10,25 @@ level of about 46,000 cells (35,500 without buffers and ties) and ten macros,
 with full scan, clock gating, memory BIST on every macro and a four-phase
 register port on its own clock.
 
-![Routed layout](runs/r07_routed.png)
+![Routed layout](runs/r10c_routed.png)
 
-The picture shows the routed layout of run r07: macro columns west and east,
-the fuse-bank keep-out at the north-east corner, the engine in the middle.
+The picture shows the routed layout of run r10c, the release 1.0 run:
+macro columns west and east, the fuse-bank keep-out at the north-east
+corner, the engine in the middle.
 
-**Status: not signed off.** Run r07 reaches a GDS that is clean in routing,
-DRC and LVS, with hold met in every mode and corner. Setup misses by 1.32 ns
-at the slow corner on 26 endpoints of round unit 0, whose flops the placer
-pulls into key band A while their logic lies beyond the top key macro; the
-detours of the same kind leave clock slew on 6 registers and slew and
-capacitance misses.
-Antennas are clean after a last antenna stage on the routed block. Every miss
-is listed in `signoff/pending` and below.
+**Status: not signed off.** Release 1.0 (tag `v1.0`, commit a94f87c)
+carries the design and flow of commit 0d3123d, built by `make signoff`
+from a clean checkout (run r10c). Its
+GDS is clean in routing, DRC, LVS and antennas, hold is met in every mode
+and corner, and 25 of the sign-off command's checks pass. Three classes
+stay open, each smaller than in run r07: setup misses by 0.620 ns at the
+slow corner on 4 endpoints, worst the BIST compare of a key-bank wrapper
+(r07: 1.32 ns on 26 endpoints of the round units); one register's clock
+pin reaches 152.3 ps of slew at typical against 150 (r07: 231 ps on 6);
+and 13 slew and 1 capacitance pins are over at the slow corner (r07: 233
+and 23). The floorplan check's engine clearance also stays open (95 of 465
+engine flops within 100 um of the west column). Every miss is listed in
+`signoff/pending` and below, with its cause.
 
 ## Targets and measured results
 
@@ -31,72 +37,103 @@ Each figure names the run and commit that produced it; runs are described in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate (workload, steady window) | >= 8.0 bits/cycle | 8.533 | sign-off bench, r07 run, 3fa684b |
-| Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, r07 run, 3fa684b |
-| Bench runs | 11 of 11 pass | 11 of 11 (15 of 15 items) | sign-off bench, r07 run, 3fa684b |
-| Line / branch coverage | >= 90% / 90% | 99.3% / 98.7% | sign-off coverage, r07 run, 3fa684b |
-| Mutants caught (all / control) | >= 85% / 70% | 100% / 90.0% | sign-off mutants, r07 run, 3fa684b |
-| Synthesized cells (ROUND_UNITS = 2) | nearest 31,000 among the units that meet 8.0 bits/cycle | 45,979 (1 unit: 35,399 in the r05 sweep, below the rate) | sign-off size, r07, 05378d3 |
-| Utilization at floorplan | 46% | 46.0% | r07, b6dd7b2 |
-| Outline | 1.6:1 | 2455.20 x 1534.68 um (1.600:1), frozen; die-area goal met | sign-off goals, r07, b6dd7b2 |
-| Keep-out, north-east | about 15% | 15.0% | r07, b6dd7b2 |
-| Setup, slow corner, after placement | within 5% of the period (-0.36 ns) | +0.061 ns (kit's extraction RC, ideal clocks) | r07, b6dd7b2 |
-| Scan chains | 8, balanced within 5% | 8, 671 to 672 flops (0.1%), chain 0 of 88 `reg_clk` flops | r07, b6dd7b2 |
-| Clock skew, registers of `clk`, slow corner | | 0.38 ns after the tree, 1.75 ns routed; mean insertion 2.39 ns slow, 1.50 typical, 0.99 fast | r07, b6dd7b2 |
-| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r07 final, 7506c92 |
-| Equivalence, final netlist to synthesized netlist | proved | 6 of 6 items | sign-off equiv, r07 final, 7506c92 |
-| Final netlist to RTL | proved | 6 of 6 items | sign-off rtl, r07 netlist against the RTL of 3fa684b |
-| Gate-level simulation | 11 runs on both netlists | 22 of 22 pass | sign-off gatesim, r07 final, 7506c92 |
-| Setup, slow corner, routed | >= 0 | -1.32 ns, 26 endpoints in round unit 0 (fails) | sign-off slack, r07 final, 7506c92 |
-| Setup, typical corner, routed | >= 0 | met | sign-off slack, r07 final, 7506c92 |
-| Hold, all corners and modes | >= 0 | met (+0.056 ns worst) | sign-off slack, r07 final, 7506c92 |
-| Clock-pin slew at typical | <= 150 ps | 231 ps on 6 data-path registers (fails) | sign-off clocks, r07 final, 7506c92 |
-| Port skew | <= 0.5 ns | 0.47 ns | sign-off clocks, r07 final, 7506c92 |
-| Slew and capacitance | within Liberty | 233 slew and 23 capacitance pins over at slow (fails) | sign-off electrical, r07 final, 7506c92 |
-| Routing markers and shorts | 0 | 0 (detailed route converged in 5 passes, before any repair) | sign-off routing, r07 final, 7506c92 |
-| Antenna | 0 nets | 0 (2 nets before the last antenna stage) | sign-off antenna, r07 final, 7506c92 |
-| DRC | clean | clean (the macros are black boxes to the deck) | sign-off drc, r07 final, 7506c92 |
-| LVS | clean | clean | sign-off lvs, r07 final, 7506c92 |
-| Power at the bounding load (workload and each macro's BIST draw) | | 146.4 mW | sign-off power, r07 final, 7506c92 |
-| Static IR drop at the bounding load (locked) | <= 1.6% | 1.22% (14.6 mV) | sign-off ir, r07 final, 7506c92 |
-| Peak load (1.25 x BIST, estimate) | | 168.4 mW, 140.3 mA a rail | make ir-em, r07 final, 7506c92 |
-| Static IR drop at peak | <= 2% (24 mV) | 15.68 mV VDD, 15.45 mV VSS (maps in `runs/r07_*.png`) | make ir-em, r07 final, 7506c92 |
-| Current density at peak | < 70% of the LEF limit | 0.42 of it (TopVia2, per cut) | make ir-em, r07 final, 7506c92 |
-| TM2.bR spacing | 0 | 0 | make tm2-spacing, r07 final GDS, 7506c92 |
-| Scan shift through all chains | every bit | 8 chains, 4,786 flops pass, macros idle | make scan-sim, r07 final, 7506c92 |
-| BIST on the final netlist | pass, fault found | pass, stuck cell found | make bist-sim, r07 final, 7506c92 |
-| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r07 final of 7506c92, RTL of 3fa684b |
-| Floorplan and scan targets on the final database | all | all but engine clearance (95 of 460 engine cells within 100 um of the west column) | make check-floorplan, r07 final, 7506c92 |
+| Stream rate (workload, steady window) | >= 8.0 bits/cycle | 8.533 | sign-off bench, r10c, 0d3123d |
+| Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, r10c, 0d3123d |
+| Bench runs | 11 of 11 pass | 11 of 11 (15 of 15 items) | sign-off bench, r10c, 0d3123d |
+| Line / branch coverage | >= 90% / 90% | 99.3% / 98.7% | sign-off coverage, r10c, 0d3123d |
+| Mutants caught (all / control) | >= 85% / 70% | 100% / 90.0% | sign-off mutants, r10c, 0d3123d |
+| Synthesized cells (ROUND_UNITS = 2) | nearest 31,000 among the units that meet 8.0 bits/cycle | 45,806; 35,288 without buffers and ties (1 unit: 35,399 in the r05 sweep, below the rate) | sign-off size, r10c, 0d3123d |
+| Utilization at floorplan | 46% | 46.0% | make check-floorplan, r10c, 0d3123d |
+| Outline | 1.6:1 | 2455.20 x 1534.68 um (1.600:1), frozen; die-area goal met | sign-off goals, r10c, 0d3123d |
+| Keep-out, north-east | about 15% | 15.0% | make check-floorplan, r10c, 0d3123d |
+| Setup, slow corner, after placement | within 5% of the period (-0.36 ns) | +0.006 ns (fitted extraction RC, ideal clocks) | flow, r10c, 0d3123d |
+| Scan chains | 8, balanced within 5% | 8, 671 to 672 flops (0.1%), chain 0 of 88 `reg_clk` flops | make check-floorplan, r10c, 0d3123d |
+| Clock skew, registers of `clk`, slow corner | | 0.54 ns after the tree, 0.96 ns routed; mean insertion 2.41 ns slow, 1.50 typical, 0.99 fast | flow and sign-off clocks, r10c, 0d3123d |
+| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r10c, 0d3123d |
+| Equivalence, final netlist to synthesized netlist | proved | 6 of 6 items | sign-off equiv, r10c, 0d3123d |
+| Final netlist to RTL | proved | 6 of 6 items | sign-off rtl, r10c, 0d3123d |
+| Gate-level simulation | 11 runs on both netlists | 22 of 22 pass | sign-off gatesim, r10c, 0d3123d |
+| Setup, slow corner, routed | >= 0 | -0.620 ns, 4 endpoints: BIST compare of a key-bank wrapper, a key-macro data input, two round-unit flops by 25 ps (fails) | sign-off slack, r10c, 0d3123d |
+| Setup, typical and fast corners, routed | >= 0 | +1.271 ns, +1.972 ns | sign-off slack, r10c, 0d3123d |
+| Hold, all corners and modes | >= 0 | met (+0.016 ns worst, fast corner) | sign-off slack, r10c, 0d3123d |
+| Clock-pin slew at typical | <= 150 ps | 152.3 ps on 1 register (fails) | sign-off clocks, r10c, 0d3123d |
+| Port skew | <= 0.5 ns | 0.42 ns | sign-off clocks, r10c, 0d3123d |
+| Slew and capacitance | within Liberty | 13 slew and 1 capacitance pins over at slow (fails) | sign-off electrical, r10c, 0d3123d |
+| Routing markers and shorts | 0 | 0 | sign-off routing, r10c, 0d3123d |
+| Antenna | 0 nets | 0 | sign-off antenna, r10c, 0d3123d |
+| DRC | clean | clean (the macros are black boxes to the deck) | sign-off drc, r10c, 0d3123d |
+| LVS | clean | clean | sign-off lvs, r10c, 0d3123d |
+| Power at the bounding load (workload and each macro's BIST draw) | | 146.4 mW | sign-off power, r10c, 0d3123d |
+| Static IR drop at the bounding load (locked) | <= 1.6% | 1.21% (14.5 mV) | sign-off ir, r10c, 0d3123d |
+| Peak load (1.25 x BIST, estimate) | | 169.4 mW, 141.2 mA a rail | make ir-em, r10c, 0d3123d |
+| Static IR drop at peak | <= 2% (24 mV) | 15.69 mV VDD, 15.53 mV VSS (maps in `runs/r10c_*.png`) | make ir-em, r10c, 0d3123d |
+| Current density at peak | < 70% of the LEF limit | 0.42 of it (TopVia2, per cut) | make ir-em, r10c, 0d3123d |
+| TM2.bR spacing | 0 | 0 | make tm2-spacing, r10c, 0d3123d |
+| Scan shift through all chains | every bit | 8 chains, 4,786 flops pass, macros idle | make scan-sim, r10c, 0d3123d |
+| BIST on the final netlist | pass, fault found | pass, stuck cell found | make bist-sim, r10c, 0d3123d |
+| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r10c, 0d3123d |
+| Floorplan and scan targets on the final database | all | all but engine clearance (95 of 465 engine flops within 100 um of the west column) | make check-floorplan, r10c, 0d3123d |
+| Sign-off verdict | SIGNOFF PASS | not signed off: make signoff FAIL (record, since r07's figures were recorded; open: slack, clocks, electrical); the recording run on the same build OPEN | sign-off, r10c, 0d3123d |
+
+Every row of run r10c comes from `make signoff` on a clean checkout of
+commit 0d3123d, except the recording run (`signoff run --record`, the same
+build) and the release run below.
 
 The peak-load figures rest on the macros' Liberty energy for BIST and an
 assumed activity for the workload, so they are estimates. The current
 density is read per cut of each via array. Read as the whole array's current
-against one cut's limit, TopVia1 and Via4 exceed the limit (up to 2.11
-times, run r07), and the per-cut reading is the one the check judges.
+against one cut's limit, TopVia1 and Via4 exceed the limit (up to 2.12
+times, run r10c), and the per-cut reading is the one the check judges.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` at commit a94f87c, which holds the design,
+flow and constraints of commit 0d3123d unchanged and adds the pending
+rows and the record of run r10c. `make signoff` ran on a clean checkout
+of 0d3123d (run r10c, flow about two hours, sign-off and own checks about
+forty minutes); `signoff run signoff/hrc_cipher.toml --record` and then
+`signoff run signoff/hrc_cipher.toml --release` ran on that build at
+a94f87c, and `make handoff` wrote and read back every hand-off view
+(*Ochre-HRC cipher block: integration*, section 10). The release verdict
+is in `runs/r10_extracted_rc.rst`, section 5. The block is not signed off;
+the release goes on from this best routed database with the misses below.
 
 ## Open items
 
-- Setup at the slow corner (-1.32 ns, run r07): the worst paths are in round
-  unit 0. The placer takes the macros for no obstacle, so it pulls the
-  unit's state and loop flops into key band A toward their key bits, and
-  puts part of their logic in the row north of the top key macro; the nets
-  between them run around the west column. The same effect keeps 95 of 460
-  engine cells within 100 um of the west column. Two placement regions, a
-  move-and-hold of the engine flops, an empty area behind the columns' outer
-  macros and a denser placement failed (record of run r07).
-- The register tree clusters flops of several west bands into one branch,
-  whose wires run around the macros (1.75 ns of routed skew at the slow
-  corner).
-- 233 slew and 23 capacitance pins over at the slow corner after the routed
-  repair, which takes the nets it adds for wire-load nets, so long nets
-  around the west column and macro inputs along the bands stay over.
-- Clock-pin slew of 231 ps on 6 transit-stage registers: one clone of their
-  clock gate serves flops in the FIFO 1 and FIFO 2 bands, and its leaf net
-  runs around the east column. The clones are grouped by count and
-  position, not by band.
+Each stands in `signoff/pending` with its cause; the record of run r10
+gives the figures of runs r10a to r10c.
+
+- Setup at the slow corner (-0.620 ns, 4 endpoints, run r10c). The worst
+  is the BIST compare of a key-bank wrapper: each `bist_pattern` line runs
+  about 700 um from the controller to the west column on single-strength
+  repeaters, and the 64-bit compare and OR reduction ends in one
+  `bist_fail` flop beyond the band's mouth. Registering partial compare
+  results near their bits is the fix; it is an RTL change (a BIST pipeline
+  stage) that needs a review first and was not made. The others are a
+  key-write data input of a key macro behind a single-strength repeater on
+  0.42 pF (-0.370 ns, also the worst slew miss) and two round-unit flops
+  (-0.025 and -0.022 ns); in r07 the round units held all 26 failing
+  endpoints.
+- Clock-pin slew of 152.3 ps at typical on one register in key band A
+  (limit 150): its register-tree branch also drives leaf buffers north of
+  the top key macro. The tree's branches still mix flops of several west
+  bands (0.96 ns of routed skew at the slow corner, 1.75 ns in r07).
+- 13 slew and 1 capacitance pins over at the slow corner after the routed
+  repair, on key-bank macro data inputs and one repeater of a BIST pattern
+  line. The routed repair estimates the nets it adds as wire-load nets; its
+  first round also cost setup (run record r10, section 3).
+- Engine clearance: 95 of 465 engine flops within 100 um of the west
+  column. The router's congestion map (`runs/r10c_congestion.png`) leaves
+  the 100 um strip free of overflow but puts its three overflowing gcells
+  in key band A, so the specification's figure is kept.
 - The VSS supply taps sit on the inner TopMetal2 straps, so a chip wire on
   TopMetal2 from the die edge would cross the VDD strap to reach them
   (*Ochre-HRC cipher block: integration*, section 7).
+- The incremental global routes of the global-route and routed-repair
+  stages write their congestion reports to a file with a garbled name in
+  the working folder (a file named by the byte 0x05 after run r10c), so
+  those two reports are lost; the stray file is not part of the
+  repository.
 
 The RTL was frozen at commit 9d5469e. Two changes followed, each with a
 report as its reason and a proof of equivalence: the engine's issue history
@@ -105,8 +142,8 @@ wrappers share one BIST data module (review row D5).
 
 ## Known weaknesses
 
-- Two mutants survive the bench (sign-off mutants in the r07 run on
-  3fa684b, within the bars): the reset term of a FIFO capture-register
+- Two mutants survive the bench (sign-off mutants in run r10c on
+  0d3123d, within the bars): the reset term of a FIFO capture-register
   clock-gate enable (it changes only what a capture register holds in test
   mode, which no port shows before the chains exist) and the key expander's
   busy flag (STATUS reads a separate loading flag that covers the same
@@ -143,15 +180,20 @@ Other targets: `make synth`, `make place` (to detailed placement), `make cts`,
 `make grt`, `make drt`, `make eco` (repair on the routed block), `make gds`
 (clock tree to GDS), `make dft-checks` (scan shift, BIST and four-state
 simulations on a netlist), `make peak-load ir-em tm2-spacing` (grid checks),
-`make signoff`, and `make handoff` (the views for chip integration, read back
+`make signoff`, `make handoff` (the views for chip integration, read back
 by the tools that consume them; *Ochre-HRC cipher block: integration*,
-section 10).
+section 10), and `make congestion` (the global router's congestion map of
+the routed block as a picture, with the figures of the strips beside the
+macro columns).
 
 ## Tools
 
-Required: the `signoff` command (sign-off), Yosys with read_slang, OpenROAD,
-Verilator 5, Icarus Verilog, KLayout with its Python module, GNU make and
-Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Required: the `signoff` command (sign-off), Yosys with read_slang, OpenROAD
+(with its GUI, run off-screen, for `make congestion`), Verilator 5, Icarus
+Verilog, KLayout with its Python module, GNU make and Python 3, the IHP
+SG13G2 kit in `$PDK_ROOT`, and OpenROAD-flow-scripts in `$FLOW_HOME`
+(default `/opt/orfs/flow`), whose ihp-sg13g2 platform holds the Liberty
+views that sign-off reads and the flow therefore reads too.
 
 ## Layout of the repository
 
