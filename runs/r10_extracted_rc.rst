@@ -55,10 +55,13 @@ reads -1.323 ns on r07's final database, equal to sign-off.
 - Clock gate clones are split wherever a macro separates their registers
   before they are split by count (c88a01b): r07's clone that served the
   FIFO 1 and FIFO 2 bands gave 231 ps of clock slew at typical.
-- The flow reads the Liberty that sign-off reads, for synthesis as well.
+- The flow reads the standard-cell Liberty that sign-off reads, for
+  synthesis as well (commits 1e71800 and 0d3123d).
 - The routed repair runs two rounds, the second against the extraction of
   the first, since the repair estimates the nets it adds as wire-load
-  nets (r07: 157 slew misses found, 234 left).
+  nets (r07: 157 slew misses found, 234 left) (1e71800).
+- The electrical repair at global route keeps 20% slew and load margins,
+  now that the estimate follows the extraction (1e71800).
 
 3. Runs
 =======
