@@ -6,7 +6,7 @@ re-encrypts every word for two downstream links, each stream under its own
 session key in AES-128 counter mode. One engine of two pipelined round units
 serves the three streams round-robin; round keys sit in four 64x64 SRAM macros
 and keystream in three FIFOs of two 256x64 macros each. The block is one flat
-level of about 46,000 cells (35,500 without buffers and ties) and ten macros,
+level of about 46,000 cells (35,300 without buffers and ties) and ten macros,
 with full scan, clock gating, memory BIST on every macro and a four-phase
 register port on its own clock.
 
@@ -73,7 +73,7 @@ Each figure names the run and commit that produced it; runs are described in
 | BIST on the final netlist | pass, fault found | pass, stuck cell found | make bist-sim, r10c, 0d3123d |
 | No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r10c, 0d3123d |
 | Floorplan and scan targets on the final database | all | all but engine clearance (95 of 465 engine flops within 100 um of the west column) | make check-floorplan, r10c, 0d3123d |
-| Sign-off verdict | SIGNOFF PASS | not signed off: make signoff FAIL (record, since r07's figures were recorded; open: slack, clocks, electrical); the recording run on the same build OPEN | sign-off, r10c, 0d3123d |
+| Sign-off verdict | SIGNOFF PASS | not signed off: make signoff FAIL (record, since r07's figures were recorded; open: slack, clocks, electrical); the recording run on the same build OPEN; the release run (release bars) FAIL with slack, clocks and electrical failing | sign-off, r10c, 0d3123d and a94f87c |
 
 Every row of run r10c comes from `make signoff` on a clean checkout of
 commit 0d3123d, except the recording run (`signoff run --record`, the same
