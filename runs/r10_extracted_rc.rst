@@ -233,3 +233,22 @@ listed in ``signoff/pending``.
 - The incremental global routes of the global-route and routed-repair
   stages write their congestion reports to a file with a garbled name in
   the working folder, so those reports are lost.
+
+7. Trial after r10c: a sizing-only routed repair
+================================================
+
+To test the next step of section 6, the routed repair was run on r10c's
+routed database (``9_drt.odb`` and its extraction) from a scratch copy of
+``10_eco.tcl`` with no electrical repair and ``repair_timing -setup
+-skip_buffering``; hold repair stayed as it is. The repair itself read
+-0.031 ns by its estimate (22 cells up-sized, 11 pin swaps) and added 63
+cells, nearly all hold buffers. It did not reach a routed result:
+
+- the incremental global route ended with GRT-0116 (congestion), since
+  ``10_eco.tcl`` calls it without ``-allow_congestion``;
+- with ``-allow_congestion`` added, the detailed router refused the
+  congested guides (DRT-0352).
+
+So the trial says nothing yet about setup; it shows that the routed
+repair stage stops whenever its changes leave one gcell over capacity,
+which r10c's own repair happened not to do. The flow was not changed.

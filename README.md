@@ -129,6 +129,12 @@ gives the figures of runs r10a to r10c.
 - The VSS supply taps sit on the inner TopMetal2 straps, so a chip wire on
   TopMetal2 from the die edge would cross the VDD strap to reach them
   (*Ochre-HRC cipher block: integration*, section 7).
+- The routed repair's incremental global route runs without
+  `-allow_congestion`, so a repair that leaves one gcell over capacity
+  stops the stage with GRT-0116, and with that switch the detailed router
+  refuses the congested guides (DRT-0352). Run r10c's own repair did not
+  meet it; a trial of a sizing-only repair on r10c's routed database did
+  (run record r10, section 7).
 - The incremental global routes of the global-route and routed-repair
   stages write their congestion reports to a file with a garbled name in
   the working folder (a file named by the byte 0x05 after run r10c), so
