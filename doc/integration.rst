@@ -295,34 +295,50 @@ that ``test_mode`` forces ``fuse_req`` low.
 
 Each rail is fed from the chip grid by five TopMetal2 taps, three on the
 south edge and two on the north edge west of the keep-out, and these are
-the only sources in the block's IR analysis. A tap is a 20 x 5 um pin on
-the outermost TopMetal2 strap of its rail along that edge. The south taps
-sit at 17%, 50% and 83% of the die width, and the north taps at 25% and
-75% of the distance from the west edge to the keep-out.
+the only sources in the block's IR analysis. The TopMetal2 straps run east
+to west, 5 um wide at a 20 um pitch with VDD and VSS alternating, and the
+outermost strap at both edges is VDD. A tap is a TopMetal2 stub, 20 um
+wide, that runs from the outermost strap of its rail to the die edge, and
+its pin covers the whole stub. The chip connects to every tap on
+TopMetal2 from the die edge.
 
-The tap centres in runs r05, r07 and r10c (one floorplan) are listed below.
+The taps are placed in pairs. The VDD tap of a pair is centred at 17%, 50%
+or 83% of the die width on the south edge, or at 25% or 75% of the
+distance from the west edge to the keep-out on the north edge, and the VSS
+tap is centred 25 um east of it. The VSS stub crosses the outer VDD strap
+through a 30 um gap cut in that strap, which leaves 5 um on each side of
+the stub, the wide-line space of TopMetal2 (rule TM2.bR of the *SG13G2
+Layout Rules*, section 5.25). A VDD TopVia2 array that would fall in a gap
+is left out. No TopMetal2 of one rail lies between the die edge and a tap
+of the other, so each tap is reached from its own edge without crossing
+the other rail. The floorplan check fails a tap whose path from the die
+edge through the pin, 2 um wider than the pin on each side, holds
+TopMetal2 of the other rail.
 
-======= ====== ============ ============
-Rail    Edge   x (um)       y (um)
-======= ====== ============ ============
-VDD     south  417.38       17.62
-VDD     south  1,227.60     17.62
-VDD     south  2,037.82     17.62
-VDD     north  403.80       1,517.62
-VDD     north  1,211.40     1,517.62
-VSS     south  417.38       27.62
-VSS     south  1,227.60     27.62
-VSS     south  2,037.82     27.62
-VSS     north  403.80       1,507.62
-VSS     north  1,211.40     1,507.62
-======= ====== ============ ============
+The pins, the gaps and the feed points below were written by the
+power-grid stage on the floorplan of run r10c. The feed point is where a
+tap joins its strap, and the stage writes it to its report of source
+points for the IR analysis.
 
-Note that the VSS taps lie on the second strap from each edge, 10 um
-inside the VDD taps. The outermost VDD strap runs along the whole south
-edge (x 29.26 to 2,431.46 um) and along the north edge west of the
-keep-out (x 29.26 to 1,591.46 um), on the same layer. A chip
-TopMetal2 wire can therefore reach a VSS tap from the die edge only by
-crossing the VDD strap. This is an open item of the grid.
+======= ====== ===================== ===================== ===================== ======================
+Rail    Edge   Pin x (um)            Pin y (um)            VDD strap gap x (um)  Feed point x, y (um)
+======= ====== ===================== ===================== ===================== ======================
+VDD     south  407.38 to 427.38      0.00 to 20.12         none                  417.38, 17.62
+VSS     south  432.38 to 452.38      0.00 to 30.12         427.38 to 457.38      442.38, 27.62
+VDD     south  1,217.60 to 1,237.60  0.00 to 20.12         none                  1,227.60, 17.62
+VSS     south  1,242.60 to 1,262.60  0.00 to 30.12         1,237.60 to 1,267.60  1,252.60, 27.62
+VDD     south  2,027.82 to 2,047.82  0.00 to 20.12         none                  2,037.82, 17.62
+VSS     south  2,052.82 to 2,072.82  0.00 to 30.12         2,047.82 to 2,077.82  2,062.82, 27.62
+VDD     north  393.80 to 413.80      1,515.12 to 1,534.68  none                  403.80, 1,517.62
+VSS     north  418.80 to 438.80      1,505.12 to 1,534.68  413.80 to 443.80      428.80, 1,507.62
+VDD     north  1,201.40 to 1,221.40  1,515.12 to 1,534.68  none                  1,211.40, 1,517.62
+VSS     north  1,226.40 to 1,246.40  1,505.12 to 1,534.68  1,221.40 to 1,251.40  1,236.40, 1,507.62
+======= ====== ===================== ===================== ===================== ======================
+
+Release 1.0 (run r10c) was built before this tap design. Its taps are
+20 x 5 um pins on the outermost strap of each rail, so its VSS taps lie on
+the second strap from each edge, behind the VDD strap, and fail the
+floorplan check.
 
 The peak load is 1.25 times the higher of the full-rate workload and a
 concurrent BIST of all ten macros, and the BIST sets it. The peak load

@@ -54,10 +54,14 @@ pdngen
 # Supply taps
 # ----------------------------------------------------------------------
 
-# Five TopMetal2 taps a rail, on the outermost straps: three on the south
-# edge and two on the north edge west of the keep-out.
+# Five TopMetal2 taps a rail: three on the south edge and two on the north
+# edge west of the keep-out. Each tap is a stub from its rail's edge strap
+# out to the die edge, covered by the pin. At each place the rail of the
+# outermost strap keeps the nominal x, and the other rail's tap sits one
+# tap width and one space east of it, its stub passing through a gap cut
+# in the outer strap. A chip wire thus reaches every tap from the die
+# edge without crossing the other rail.
 set top_metal2 [$tech findLayer TopMetal2]
-set dbu        [$block getDbUnitsPerMicron]
 set die        [$block getDieArea]
 set ko_left    [$die xMax]
 foreach obstruction [keepout_obstructions] {
@@ -67,43 +71,124 @@ foreach obstruction [keepout_obstructions] {
 set grid       [expr {2 * [$tech getManufacturingGrid]}]
 set south_taps [lmap share {0.17 0.50 0.83} {expr {round([$die xMax] * $share / $grid) * $grid}}]
 set north_taps [lmap share {0.25 0.75} {expr {round($ko_left * $share / $grid) * $grid}}]
-set tap_half   [expr {round($::env(GRID_TAP_LENGTH) * $dbu / 2)}]
+set tap_width  [um $::env(GRID_TAP_LENGTH)]
+set half       [expr {$tap_width / 2}]
+# The stubs are wider than 5 um, so they keep the kit's wide-line space
+# (TM2.bR, 5 um) from the cut strap ends, although the ends run beside
+# them for less than the rule's 50 um and the plain space (TM2.b) is 2 um.
+set tap_space  [um 5.0]
 
-foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    set straps {}
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the net's TopMetal2 strap nearest the edge that spans x0 to x1
+proc edge_strap {net layer edge x0 x1} {
+    set found NULL
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getTechLayer] eq $top_metal2 && ![$box isVia]} { lappend straps $box }
+            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+            if {[$box xMin] > $x0 || [$box xMax] < $x1} continue
+            if {$found eq "NULL"
+                || ($edge eq "south" && [$box yMin] < [$found yMin])
+                || ($edge eq "north" && [$box yMax] > [$found yMax])} {
+                set found $box
+            }
         }
     }
-    set straps [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $straps]
-    set south [lindex $straps 0]
-    set north [lindex $straps end]
+    if {$found eq "NULL"} {
+        error "pdn: no [$net getName] TopMetal2 strap on the $edge edge spans x [microns $x0] to [microns $x1]"
+    }
+    return $found
+}
 
+proc via_top_layer {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    return [$via getTopLayer]
+}
+
+# Splits the strap into two boxes around the gap, and removes the vias
+# whose TopMetal2 pad would stand in the gap.
+proc cut_strap {strap low high} {
+    set swire [$strap getSWire]
+    set layer [$strap getTechLayer]
+    set type  [$strap getWireShapeType]
+    set x0 [$strap xMin]; set y0 [$strap yMin]; set x1 [$strap xMax]; set y1 [$strap yMax]
+    if {$low <= $x0 || $high >= $x1} {
+        error "pdn: gap [microns $low] to [microns $high] is not inside its strap"
+    }
+    odb::dbSBox_destroy $strap
+    odb::dbSBox_create $swire $layer $x0 $y0 $low $y1 $type
+    odb::dbSBox_create $swire $layer $high $y0 $x1 $y1 $type
+    set removed 0
+    foreach box [$swire getWires] {
+        if {![$box isVia] || [via_top_layer $box] ne $layer} continue
+        if {[$box xMax] <= $low || [$box xMin] >= $high || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        odb::dbSBox_destroy $box
+        incr removed
+    }
+    return $removed
+}
+
+# stub and pin from the strap to the die edge; returns the feed point
+proc add_tap {block layer name edge x width strap} {
+    set die  [$block getDieArea]
+    set net  [$block findNet $name]
+    set x0   [expr {$x - $width / 2}]
+    set x1   [expr {$x + $width / 2}]
+    set y0   [expr {$edge eq "south" ? [$die yMin] : [$strap yMin]}]
+    set y1   [expr {$edge eq "south" ? [$strap yMax] : [$die yMax]}]
+    odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x0 $y0 $x1 $y1 STRIPE
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+    set feed_y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+    puts [format "tap  %-3s %-5s pin x %8.2f to %8.2f, y %8.2f to %8.2f, feed point %8.2f %8.2f" $name $edge \
+        [microns $x0] [microns $x1] [microns $y0] [microns $y1] [microns $x] [microns $feed_y]]
+    return [list $x $feed_y]
+}
+
+foreach name {VDD VSS} {
     set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $name] }
+    if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create [$block findNet $name] $name] }
     $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
     $bterm setIoType INOUT
-    foreach {strap places} [list $south $south_taps $north $north_taps] {
-        foreach x $places {
-            set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $top_metal2 [expr {$x - $tap_half}] [$strap yMin] [expr {$x + $tap_half}] [$strap yMax]
-            $pin setPlacementStatus FIRM
+    set feeds($name) {}
+}
+
+foreach {edge places} [list south $south_taps north $north_taps] {
+    foreach x $places {
+        set vdd  [edge_strap [$block findNet VDD] $top_metal2 $edge [expr {$x - $half}] [expr {$x + $half}]]
+        set vss  [edge_strap [$block findNet VSS] $top_metal2 $edge [expr {$x - $half}] [expr {$x + $half}]]
+        if {$edge eq "south" ? [$vdd yMin] < [$vss yMin] : [$vdd yMax] > [$vss yMax]} {
+            lassign [list VDD VSS $vdd] outer inner outer_strap
+        } else {
+            lassign [list VSS VDD $vss] outer inner outer_strap
         }
+
+        set inner_x     [expr {$x + $tap_width + $tap_space}]
+        set inner_strap [edge_strap [$block findNet $inner] $top_metal2 $edge \
+                             [expr {$inner_x - $half}] [expr {$inner_x + $half}]]
+        lappend feeds($inner) [add_tap $block $top_metal2 $inner $edge $inner_x $tap_width $inner_strap]
+
+        set low     [expr {$x + $half}]
+        set high    [expr {$inner_x + $half + $tap_space}]
+        set removed [cut_strap $outer_strap $low $high]
+        puts [format "gap  %-3s %-5s x %8.2f to %8.2f, %d TopVia2 array(s) removed" $outer $edge \
+            [microns $low] [microns $high] $removed]
+        set outer_strap [edge_strap [$block findNet $outer] $top_metal2 $edge [expr {$x - $half}] [expr {$x + $half}]]
+        lappend feeds($outer) [add_tap $block $top_metal2 $outer $edge $x $tap_width $outer_strap]
     }
 }
 
-# feed points for the sign-off configuration's power sources
+# Feed points for the sign-off configuration's power sources, on each tap
+# where it joins its strap
 set sources [open $reports/4_pdn_sources.toml w]
 foreach name {VDD VSS} {
-    set points {}
-    foreach pin [[$block findBTerm $name] getBPins] {
-        foreach box [$pin getBoxes] {
-            lappend points [format {["TopMetal2", %.2f, %.2f]} \
-                [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        }
-    }
+    set points [lmap feed $feeds($name) {
+        format {["TopMetal2", %.2f, %.2f]} [microns [lindex $feed 0]] [microns [lindex $feed 1]]
+    }]
     puts $sources "sources.$name = \[[join $points {, }]\]"
 }
 close $sources

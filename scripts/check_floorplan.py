@@ -306,9 +306,31 @@ def check_pins(block, findings, die, keepout, bands, um):
 # Supply taps
 # ----------------------------------------------------------------------
 
+def via_layers(box):
+    via = box.getTechVia() or box.getBlockVia()
+    return {via.getTopLayer().getName(), via.getBottomLayer().getName()} if via else set()
+
+
+def topmetal2_shapes(block, name):
+    """Special wires, vias with a TopMetal2 pad, and pins of a supply net."""
+    shapes = []
+    net = block.findNet(name)
+    for swire in [] if net is None else net.getSWires():
+        for box in swire.getWires():
+            if box.isVia() and "TopMetal2" in via_layers(box):
+                shapes.append(corners(box))
+            elif not box.isVia() and box.getTechLayer().getName() == "TopMetal2":
+                shapes.append(corners(box))
+    bterm = block.findBTerm(name)
+    for pin in [] if bterm is None else bterm.getBPins():
+        shapes += [corners(box) for box in pin.getBoxes() if box.getTechLayer().getName() == "TopMetal2"]
+    return shapes
+
+
 def check_taps(block, findings, die, keepout, um):
     height = die[3] - die[1]
-    for name in ("VDD", "VSS"):
+    space = block.getTech().findLayer("TopMetal2").getSpacing()
+    for name, other in (("VDD", "VSS"), ("VSS", "VDD")):
         bterm = block.findBTerm(name)
         boxes = [] if bterm is None else [(corners(box), box.getTechLayer().getName())
                                           for pin in bterm.getBPins() for box in pin.getBoxes()]
@@ -317,6 +339,32 @@ def check_taps(block, findings, die, keepout, um):
                  and (keepout is None or b[2] <= keepout[0])]
         findings.check(f"{name} taps", len(boxes) == 5 and len(south) == 3 and len(north) == 2,
                        f"{len(boxes)} pins, {len(south)} south, {len(north)} north west of the keep-out")
+
+        # A chip wire comes in on TopMetal2 from the tap's own edge. The
+        # corridor runs from the die edge through the pin to its far side,
+        # widened by the minimum space, so a pin that lies across the other
+        # rail fails too.
+        blockers = topmetal2_shapes(block, other)
+        reached = 0
+        blocked = []
+        for box, layer in boxes:
+            if box in south:
+                edge, corridor = "south", (box[0] - space, die[1], box[2] + space, box[3])
+            elif box in north:
+                edge, corridor = "north", (box[0] - space, box[1], box[2] + space, die[3])
+            else:
+                blocked.append(f"{layer} pin at x {box[0] / um:.2f} to {box[2] / um:.2f} on no tap edge")
+                continue
+            hits = [s for s in blockers if min(overlap(s, corridor)) > 0]
+            if hits:
+                s = hits[0]
+                blocked.append(f"{edge} pin x {box[0] / um:.2f} to {box[2] / um:.2f} behind {other} TopMetal2 "
+                               f"x {s[0] / um:.2f} to {s[2] / um:.2f}, y {s[1] / um:.2f} to {s[3] / um:.2f}")
+            else:
+                reached += 1
+        findings.check(f"{name} taps reachable from their edge", boxes and reached == len(boxes),
+                       f"{reached} of {len(boxes)} reachable, corridor {space / um:.2f} um wider than the pin"
+                       + (": " + "; ".join(blocked[:3]) if blocked else ""))
 
 
 # ----------------------------------------------------------------------
