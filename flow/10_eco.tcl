@@ -21,8 +21,12 @@ stage_report 10_eco_initial
 # Repair rounds
 # ----------------------------------------------------------------------
 
-# Cells are recorded by location and master, so that only the nets of
-# new, moved or resized cells lose their wires.
+# Setup was closed at global route with a margin, so a round only sizes
+# cells and repairs hold. Buffers on long nets are left to global route:
+# here the repair could estimate the nets it adds only as wire-load nets
+# (EST-0027), which cost 0.6 ns of setup and left the slew misses of run
+# r10c. Cells are recorded by location and master, so that only the nets
+# of new, moved or resized cells lose their wires.
 proc cell_places {} {
     set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -32,28 +36,82 @@ proc cell_places {} {
 }
 
 proc electrical_count {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                  + [sta::max_fanout_violation_count]}]
 }
 
-# The repair estimates the nets that it adds as wire-load nets (EST-0027),
-# so a long net that it buffers can still miss its slew once routed: in
-# run r07 one round found 157 slew misses and left 234. Each further round
-# repairs against the extraction of the round before.
+# The driver of each net that misses a slew, capacitance or fanout limit
+# takes the next stronger cell of its family (sg13g2_buf_1 to _2, and so on).
+proc size_drivers {} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set sized 0
+    set done {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+/\S+)\s+.*VIOLATED} $line match name]} continue
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+        if {$inst eq "NULL"} { error "size_drivers: no instance $inst_name" }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} { error "size_drivers: no pin $name" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[$inst getName] in $done} continue
+        lappend done [$inst getName]
+        if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] match family drive]} continue
+        foreach stronger {2 4 8 16} {
+            if {$stronger <= $drive} continue
+            set master [$db findMaster ${family}_$stronger]
+            if {$master eq "NULL"} continue
+            replace_cell [$inst getName] ${family}_$stronger
+            incr sized
+            break
+        }
+    }
+    puts "size_drivers: $sized drivers sized up"
+}
+
 set route_args [list -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set misses [electrical_count]
     set setup  [sta::worst_slack_scene [sta::find_scene slow] max]
-    puts [format "eco round %d: %d slew and capacitance misses, setup %.3f ns" $round $misses [expr {$setup * 1e9}]]
-    if {$round > 0 && $misses == 0 && $setup >= 0} break
+    set hold   [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                          [sta::worst_slack_scene [sta::find_scene fast] min])}]
+    puts [format "eco round %d: %d slew, capacitance and fanout misses, setup %.3f ns, hold %.3f ns" \
+              $round $misses [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+    if {$misses == 0 && $setup >= 0 && $hold >= 0} break
 
     remove_fillers
     set before [cell_places]
     global_route -start_incremental
 
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-    repair_timing -setup -setup_margin 0.0 -max_utilization 75
+    if {$misses > 0} { size_drivers }
+    repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -max_utilization 75
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 75
+
+    # Only new and resized cells move in legalization.
+    set changed [cell_places]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $changed $name]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 
     set after [cell_places]
@@ -86,7 +144,11 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     }
     puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 
-    global_route -end_incremental -congestion_report_file $reports/10_eco_congestion_$round.rpt
+    # Congestion is accepted here and reported, and the router's passes
+    # then clear it. The detailed router refuses guides that still
+    # overflow (DRT-0352), which stops the stage.
+    congestion_report 10_eco_congestion_$round
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route {*}$route_args -output_drc $reports/10_eco_drc_$round.rpt

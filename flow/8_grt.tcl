@@ -26,8 +26,8 @@ set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
 # The passes are capped and any overflow left in the key bands is
 # reported, so that the router's own result shows what is left.
 set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) {*}$congestion \
-    -congestion_report_file $reports/8_grt_congestion.rpt -verbose
+congestion_report 8_grt_congestion
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) {*}$congestion -verbose
 
 estimate_parasitics -global_routing
 stage_report 8_grt_initial
@@ -40,26 +40,39 @@ stage_report 8_grt_initial
 # placement estimate did not see, so the design is repaired first. The
 # margins cover the estimate's spread against the extraction (a few
 # percent by net length, run record r10), so that the routed block needs
-# little electrical repair, which can only estimate the nets it adds.
+# no electrical repair, which could only estimate the nets it adds.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold_slack  [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
-                           [sta::worst_slack_scene [sta::find_scene fast] min])}]
 
-# Nets that the router sends around the macro columns are longer than
-# the placement estimate, by up to 2 ns of delay on the round loop of
-# the unit beside the key bands, so setup is repaired here on the routed
-# estimate.
-if {$setup_slack < 0} { repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_utilization 70 }
-if {$hold_slack < 0}  { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -max_utilization 70 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$congestion -congestion_report_file $reports/8_grt_congestion_incremental.rpt
+# Setup is closed here with a margin, on the global-route estimate, which
+# follows the extraction (run record r10). The routed stage then only
+# sizes cells and repairs hold. Each round routes the changes again, and
+# the next one repairs against the new routes.
+proc slow_setup {} { return [sta::worst_slack_scene [sta::find_scene slow] max] }
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                      [sta::worst_slack_scene [sta::find_scene fast] min])}]
+}
+set setup_margin [expr {$::env(GRT_SETUP_MARGIN) * 1e-9}]
+for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+    puts [format "grt round %d: setup %.3f ns, hold %.3f ns" $round [expr {[slow_setup] * 1e9}] [expr {[worst_hold] * 1e9}]]
+    if {[slow_setup] >= $setup_margin && [worst_hold] >= 0} break
+    if {[slow_setup] < $setup_margin} {
+        repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_utilization 70
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization 70
+    global_route -start_incremental
+    detailed_placement
+    congestion_report 8_grt_congestion_round_$round
+    global_route -end_incremental {*}$congestion
+    estimate_parasitics -global_routing
+}
+puts [format "grt repair: setup %.3f ns, hold %.3f ns" [expr {[slow_setup] * 1e9}] [expr {[worst_hold] * 1e9}]]
 
 # ----------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------
 
+congestion_report 8_grt_congestion_antennas
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN) {*}$congestion
 check_placement

@@ -27,10 +27,7 @@ export MACRO_CLOCK_BUF      = sg13g2_buf_8
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.04
 
-# repair on the routed block, against extracted wires
-export ECO_SLEW_MARGIN      = 10
-export ECO_CAP_MARGIN       = 10
-# rounds of repair, routing and extraction (one left 234 slew misses, r07)
+# rounds of sizing, hold repair, routing and extraction on the routed block
 export ECO_ROUNDS           = 2
 
 # ----------------------------------------------------------------------
@@ -49,6 +46,10 @@ export GRT_CONGESTION_ITERATIONS = 50
 export GRT_ALLOW_CONGESTION = 1
 export GRT_SLEW_MARGIN      = 20
 export GRT_CAP_MARGIN       = 20
+# setup is closed at global route with this margin, ns, in up to this
+# many rounds of repair and incremental routing
+export GRT_SETUP_MARGIN     = 0.1
+export GRT_REPAIR_ROUNDS    = 3
 export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_ITERATIONS   = 5
 export ANTENNA_MARGIN       = 15

@@ -127,6 +127,21 @@ proc route_antennas {stage route_args} {
     check_antennas -report_file $::reports/${stage}_antennas.txt
 }
 
+# ----------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------
+
+# The router keeps the pointer to its report's file name, not a copy, and
+# the string behind it belongs to the argument of the global_route call
+# that gave it. Any later route that met congestion wrote its report to
+# whatever that memory held by then (a file named by the byte 0x05 in the
+# working folder, run r10c). Each name is kept here in a variable of its
+# own for the whole session and handed to the router before its route.
+proc congestion_report {name} {
+    set ::congestion_reports($name) $::reports/$name.rpt
+    grt::set_congestion_report_file $::congestion_reports($name)
+}
+
 # The kit's rules are nominal. Each corner takes their capacitance spread
 # as sign-off does: 1.12 at slow, 0.88 at fast.
 proc extract_corners {prefix} {
