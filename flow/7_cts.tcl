@@ -160,7 +160,7 @@ foreach iterm $macro_pins {
 }
 
 # The kit's fanout limit of 8 binds clock nets too, so leaves take at
-# most 8 sinks and the trunk is buffered every 100 um.
+# most 8 sinks. Trunk buffers stand up to CTS_BUF_DISTANCE apart.
 # The builder's obstruction handling took each macro pair and its band
 # for one obstruction and moved the bands' tree buffers north of the top
 # macro or east of the strip, whose wires then crossed the macros. It is
@@ -222,6 +222,105 @@ proc clock_nets {} {
     }
     return $found
 }
+
+# ----------------------------------------------------------------------
+# Branches across macros
+# ----------------------------------------------------------------------
+
+# A tree buffer whose loads a macro separates is cloned, one clone for
+# each part beyond the first, placed among that part's loads and fed from
+# the buffer's own input. The builder ran such branches around the key
+# macros (run r10c).
+set clone_tree 0
+foreach net [clock_nets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![string match sg13g2_buf_* [[$source getMaster] getName]]} continue
+    set loads [sink_iterms $net]
+    if {[llength $loads] < 2} continue
+    set parts [split_by_macros $loads $boxes]
+    foreach part [lrange $parts 1 end] {
+        set name  clock_clone_$clone_tree
+        set inst  [odb::dbInst_create $block [$source getMaster] $name]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $part {
+            lassign [$iterm getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect [[$source findITerm A] getNet]
+        [$inst findITerm X] connect $output
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr clone_tree
+    }
+}
+puts "tree buffers split by macros: $clone_tree clones added"
+
+# The tree builder hangs a register that no cluster takes straight on a
+# branch net, whose wire reaches the next level's buffers. Such a register
+# took 152 ps of clock slew at the typical corner in run r10c, where its
+# branch ran around a key macro. Registers on a net that also drives tree
+# buffers get leaf buffers of their own, split wherever a macro separates
+# them.
+set leaf_cell  [[ord::get_db] findMaster $::env(CTS_SPLIT_BUF)]
+set leaf_count 0
+foreach net [clock_nets] {
+    set loads [sink_iterms $net]
+    set registers {}
+    set buffers 0
+    foreach iterm $loads {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || $master eq $::env(CLOCK_GATE)} {
+            incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set groups {}
+    foreach part [split_by_macros $registers $boxes] {
+        lappend groups {*}[split_pins $part $::env(CTS_CLUSTER_SIZE)]
+    }
+    foreach group $groups {
+        set name  clock_leaf_$leaf_count
+        set inst  [odb::dbInst_create $block $leaf_cell $name]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr leaf_count
+    }
+}
+puts "registers on branch nets: $leaf_count leaf buffers added"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Gated roots over the fanout limit
+# ----------------------------------------------------------------------
 
 # The tree builder leaves some gated roots with 16 or 32 loads, over the
 # kit's fanout limit of 8. Each such net gets one more level of buffers.

@@ -13,7 +13,9 @@ export CTS_CLUSTER_DIAMETER = 60
 # clock gates whose registers spread wider are cloned, one a group
 export CTS_GATE_GROUP       = 16
 export CTS_GATE_SPAN        = 150
-export CTS_BUF_DISTANCE     = 200
+# At 200 um the builder put a second, single-load buffer on each long
+# trunk segment, and the register tree ran 10 levels deep (run r10c).
+export CTS_BUF_DISTANCE     = 400
 export CTS_SPLIT_BUF        = sg13g2_buf_8
 export CTS_DELAY_BUF        = sg13g2_buf_2
 # delay of one chain stage at the slow corner, ns
