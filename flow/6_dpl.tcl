@@ -18,6 +18,9 @@ detailed_placement
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+split_nets_by_macros $::env(SPLIT_NET_BUFFER)
+detailed_placement
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 estimate_parasitics -placement

@@ -42,52 +42,6 @@ proc pin_span {pins} {
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
-# Outlines of the macros
-proc macro_boxes {} {
-    set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return $boxes
-}
-
-# Parts of a set of pins that no macro separates. A macro separates the
-# pins where some lie below it and some above it (or left and right)
-# within its extent; the set is cut at the macro's middle and each part
-# is searched again. A clone of run r07 served registers in the FIFO 1
-# and FIFO 2 bands, and its leaf net, run around the macro between them,
-# gave 231 ps of clock slew at the typical corner.
-proc split_by_macros {pins boxes} {
-    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$bx0 < $x1 && $bx1 > $x0 && $y0 <= $by0 && $y1 >= $by1} {
-            set cut [expr {($by0 + $by1) / 2}]
-            set index 2
-        } elseif {$by0 < $y1 && $by1 > $y0 && $x0 <= $bx0 && $x1 >= $bx1} {
-            set cut [expr {($bx0 + $bx1) / 2}]
-            set index 1
-        } else {
-            continue
-        }
-        set low  {}
-        set high {}
-        foreach iterm $pins {
-            if {[lindex [$iterm getAvgXY] $index] < $cut} { lappend low $iterm } else { lappend high $iterm }
-        }
-        if {![llength $low] || ![llength $high]} continue
-        return [concat [split_by_macros $low $boxes] [split_by_macros $high $boxes]]
-    }
-    return [list $pins]
-}
-
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE)]
 set boxes       [macro_boxes]
 set clone_count 0

@@ -96,6 +96,122 @@ proc split_pins {pins limit} {
     return [concat [split_pins [lrange $sorted 0 $half-1] $limit] [split_pins [lrange $sorted $half end] $limit]]
 }
 
+# ----------------------------------------------------------------------
+# Macros between pins
+# ----------------------------------------------------------------------
+
+# Outlines of the macros
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# Parts of a set of pins that no macro separates. A macro separates the
+# pins where some lie below it and some above it (or left and right)
+# within its extent; the set is cut at the macro's middle and each part
+# is searched again. A clone of run r07 served registers in the FIFO 1
+# and FIFO 2 bands, and its leaf net, run around the macro between them,
+# gave 231 ps of clock slew at the typical corner.
+proc split_by_macros {pins boxes} {
+    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $x1 && $bx1 > $x0 && $y0 <= $by0 && $y1 >= $by1} {
+            set cut [expr {($by0 + $by1) / 2}]
+            set index 2
+        } elseif {$by0 < $y1 && $by1 > $y0 && $x0 <= $bx0 && $x1 >= $bx1} {
+            set cut [expr {($bx0 + $bx1) / 2}]
+            set index 1
+        } else {
+            continue
+        }
+        set low  {}
+        set high {}
+        foreach iterm $pins {
+            if {[lindex [$iterm getAvgXY] $index] < $cut} { lappend low $iterm } else { lappend high $iterm }
+        }
+        if {![llength $low] || ![llength $high]} continue
+        return [concat [split_by_macros $low $boxes] [split_by_macros $high $boxes]]
+    }
+    return [list $pins]
+}
+
+# A signal net whose loads a macro separates gets one buffer for each part
+# of its loads, placed among them, except the part nearest its driver. The
+# Steiner estimate of such a net crosses the macro, where no buffer can
+# stand: in run r10c a key-write bit for the lower key macros of both banks
+# got a repeater legalized west of the column, and its routed wire ran
+# 3.5 mm around it (1.66 ns of slew at the macro pin after repair).
+proc split_nets_by_macros {cell} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set boxes  [macro_boxes]
+    set count  0
+    set nets   0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set loads [sink_iterms $net]
+        if {[llength $loads] < 2} continue
+        set parts [split_by_macros $loads $boxes]
+        if {[llength $parts] < 2} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set centres {}
+        set nearest 0
+        set best -1
+        set index 0
+        foreach part $parts {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $part {
+                lassign [$iterm getAvgXY] ok x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set cx [expr {$sum_x / [llength $part]}]
+            set cy [expr {$sum_y / [llength $part]}]
+            lappend centres [list $cx $cy]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+            incr index
+        }
+        set index 0
+        foreach part $parts centre $centres {
+            if {$index != $nearest} {
+                set name  split_buffer_$count
+                set inst  [odb::dbInst_create $block $master $name]
+                $inst setLocation {*}$centre
+                $inst setPlacementStatus PLACED
+                set output [odb::dbNet_create $block ${name}_net]
+                [$inst findITerm A] connect $net
+                [$inst findITerm X] connect $output
+                foreach iterm $part {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                incr count
+            }
+            incr index
+        }
+        incr nets
+    }
+    puts "nets across macros: $nets nets, $count buffers added"
+}
+
 proc sink_iterms {net} {
     set found {}
     foreach iterm [$net getITerms] {

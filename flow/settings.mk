@@ -120,5 +120,7 @@ export PLACE_ROUTABILITY   = 0
 
 # port drivers and the electrical margins of every repair
 export PORT_BUFFER         = sg13g2_buf_4
+# one for each part of a net's loads that a macro separates
+export SPLIT_NET_BUFFER    = sg13g2_buf_4
 export SLEW_MARGIN         = 20
 export CAP_MARGIN          = 20
