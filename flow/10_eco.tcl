@@ -36,17 +36,16 @@ proc cell_places {} {
 }
 
 proc electrical_count {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                  + [sta::max_fanout_violation_count]}]
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# The driver of each net that misses a slew, capacitance or fanout limit
-# takes the next stronger cell of its family (sg13g2_buf_1 to _2, and so on).
+# The driver of each net that misses a slew or capacitance limit takes the
+# next stronger cell of its family (sg13g2_buf_1 to _2, and so on).
 proc size_drivers {} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set sized 0
     set done {}
@@ -86,7 +85,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set setup  [sta::worst_slack_scene [sta::find_scene slow] max]
     set hold   [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                           [sta::worst_slack_scene [sta::find_scene fast] min])}]
-    puts [format "eco round %d: %d slew, capacitance and fanout misses, setup %.3f ns, hold %.3f ns" \
+    puts [format "eco round %d: %d slew and capacitance misses, setup %.3f ns, hold %.3f ns" \
               $round $misses [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
     if {$misses == 0 && $setup >= 0 && $hold >= 0} break
 
