@@ -1,7 +1,7 @@
 {
   "top": "hrc_cipher",
   "files": [
-    "rtl/hrc_bist_data.sv",
+    "rtl/hrc_bist_port.sv",
     "rtl/hrc_cipher.sv",
     "rtl/hrc_clock_gate.sv",
     "rtl/hrc_datapath.sv",
@@ -69,6 +69,7 @@
       "+test=align",
       "+test=rekey",
       "+test=bist",
+      "+test=bist_faults",
       "+test=testmode",
       "+test=frames",
       "+test=stalls +seed=1",

@@ -279,6 +279,43 @@ form. Each is open.
        488 points proved). ``test=bist``, and the sign-off bench,
        coverage and mutants on the new RTL (15 of 15 items, 99.3% of
        lines, 98.7% of branches, 30 of 30 and 18 of 20 mutants caught).
+   * - D6
+     - The memory BIST compare of every macro wrapper misses setup by
+       0.620 ns at the slow corner in the sign-off timing of the release
+       1.0 layout. The controller's three pattern lines run about 700 um
+       to each wrapper, where they were decoded into 64 expected bits,
+       compared with the capture register spread along the 784 um macro,
+       and ORed into one fail flop, all in one cycle.
+     - high
+     - Each wrapper registers every BIST line of the controller (enable,
+       access, address, pattern, compare and clear) in ``hrc_bist_port``,
+       so the access, the capture and the compare reach the macro one
+       cycle later and in the controller's order. A mismatch flag for
+       each 16 bits is registered beside its bits, and the fail flag
+       collects the four a cycle later. The controller is unchanged. For
+       the last read of a run, issued in cycle t, the fail flag is set at
+       edge t+6 and the controller takes the flags with ``bist_done`` at
+       edge t+8. A clear is issued only in the cycle after a run starts,
+       and a core reset empties every compare stage, so a clear never
+       meets a compare. The 64-word macros take the range check from the
+       registered address, in step with their compare. Every macro still
+       idles at least three cycles on each side of an ``A_BIST_EN``
+       change, and across the gap between backgrounds the pattern lines
+       never carry write data and expected data in one cycle.
+     - ``test=bist_faults``, on macro models that plant faults in the
+       kit's behavioural core: stuck cells in key and FIFO macros at
+       words 0, 31, 63, 128, 200 and 255, with a bit in each 16-bit
+       group and two macros at once, cells that flip after their last
+       write so that only the last read sees them (word 63 of a key
+       macro, and word 255 of a FIFO macro, which is the last compare of
+       the run), a coupling in every macro that only one data background
+       excites, for each background, a core reset in a run with
+       ``bist_en`` held high and the clean run that follows, and clean
+       runs before and after the faults. Each run checks ``bist_fail``,
+       ``bist_done`` and all of ``BIST_STATUS``. In every testbench run
+       the macro models fail any access next to an ``A_BIST_EN`` change
+       or in test mode. ``test=bist``. The bist-mode timing of a layout
+       with the change is not yet run.
 
 2. Checked and found sound
 ==========================
@@ -293,11 +330,23 @@ in the specification, section 8.
 3. Status of the covering runs
 ==============================
 
-Every testbench run named in section 1 passes on commit 6d7ed68
-(sign-off bench check, 15 of 15 items), and the scan shift simulation
-passes on the final netlist of run r05, with every macro idle and
-``fuse_req`` low throughout test mode. R1 is closed in the RTL: with the
-table S-box the placed round path meets the slow corner (-0.009 ns with
-ideal clocks, run r05), and the routed misses of run r05 lie on other
-paths (the run record lists them). R9 rests on the run records of the
-clock tree and routing.
+Every testbench run named in section 1 except ``test=bist_faults``
+passes on commit 6d7ed68 (sign-off bench check, 15 of 15 items), and the
+scan shift simulation passes on the final netlist of run r05, with every
+macro idle and ``fuse_req`` low throughout test mode. R1 is closed in the
+RTL: with the table S-box the placed round path meets the slow corner
+(-0.009 ns with ideal clocks, run r05), and the routed misses of run r05
+lie on other paths (the run record lists them). R9 rests on the run
+records of the clock tree and routing.
+
+``test=bist_faults`` (D6) plants its faults through the testbench's macro
+models (``tb/hrc_sram_macros.sv``), which wrap the kit's behavioural SRAM
+core and must be named as the models of both macro types in the sign-off
+configuration. With them every run passes on the RTL of D6 (sign-off
+bench check, 16 of 16 items), coverage reaches 99.8% of lines and 99.2%
+of branches, and 30 of 30 and 18 of 20 mutants are caught. The two
+survivors are the inverted reset term of one capture clock-gate enable,
+which only a scan shift can observe, and a key expander busy flag stuck
+at 0. The sequential equivalence of D5 compares the wrappers as they were
+before D6 and no longer applies to them. The bist-mode timing of a layout
+with the change has not been run, so D6 stays open.

@@ -642,6 +642,14 @@ each also inverted), at the core clock. It proceeds as follows:
 6. ``bist_done`` rises with ``bist_fail`` set if any macro failed.
    ``BIST_STATUS`` gives the flag of each macro.
 
+Each macro's wrapper registers the controller's BIST lines before they
+reach the macro, so every BIST access, read and compare at a macro comes
+one cycle after the controller issues it. A mismatch is held first in one
+flag for each 16 bits and reaches the macro's fail flag two cycles after
+the capture register holds the data read. The flag of the last read of a
+run is final one cycle before the controller samples the flags and raises
+``bist_done``.
+
 ``bist_done`` rises within 11,000 ``clk`` cycles of the synchronized rise
 of ``bist_en``. ``bist_done`` and ``bist_fail`` hold until the next run
 starts or a core reset. A run, once started, always completes, even if

@@ -38,13 +38,14 @@ Register file (``hrc_regfile``, core registers, front end, crossing             
 ``hrc_reg_port``)
 Fuse loader                     reads the 128-bit constant after reset           400          140
 (``hrc_fuse_loader``)
-Memory BIST (``hrc_mbist``)     March C- controller, compare, 10 fail flags      3,000        80
-Wrappers (``hrc_sram_*``,       macros, clock gates, synchronizers               300          30
-``hrc_clock_gate``,
+Memory BIST (``hrc_mbist``)     March C- controller, 10 fail flags               3,000        80
+Wrappers (``hrc_sram_*``,       macros, clock gates, synchronizers, BIST port    300          240
+``hrc_clock_gate``,             registers and compare (21 flops each)
 ``hrc_sync``,
-``hrc_reset_sync``)
+``hrc_reset_sync``,
+``hrc_bist_port``)
 Macro input hold                delay cells, unless the macro clocks are early   up to 1,500
-Total                                                                            29,700 to    about 4,000
+Total                                                                            29,700 to    about 4,200
                                                                                  31,200
 =============================== ================================================ ============ ============
 
@@ -211,7 +212,11 @@ loader is idle with ``fuse_req`` low.
 The BIST controller runs March C- with four data backgrounds on all ten
 macros at once through their BIST ports, at the core clock. Data and
 expected data are generated in each macro's wrapper from a few pattern
-bits, and each wrapper compares and keeps its own fail flag. Because a
+bits, and each wrapper compares and keeps its own fail flag. The wrapper
+registers the controller's lines, which run up to 700 um across the die,
+and registers a mismatch flag for each 16 bits beside their capture
+flops before one flag collects them, so that no path carries a long wire
+and a 64-bit compare in one cycle. Because a
 macro allows no access in the cycle before and after ``A_BIST_EN``
 changes, the controller stops functional accesses, waits, switches, and
 does the same at the end. A run destroys every round key and FIFO entry,

@@ -25,29 +25,43 @@ module hrc_sram_256x64 (
 
   localparam int unsigned BIST_ADDRESS_BITS = 8;
 
-  logic [63:0] macro_dout;
-  logic [63:0] pattern_data;
-  logic        macro_men;
-  logic        macro_bist_men;
-  logic        mismatch;
-  logic        read_issued;
-  logic        capture_clk;
-  logic        in_range;
+  logic [63:0]                  macro_dout;
+  logic [63:0]                  pattern_data;
+  logic                         macro_men;
+  logic                         macro_bist_en;
+  logic                         macro_bist_men;
+  logic                         macro_bist_wen;
+  logic                         macro_bist_ren;
+  logic [BIST_ADDRESS_BITS-1:0] macro_bist_addr;
+  logic                         read_issued;
+  logic                         capture_clk;
 
   // Held idle in test mode, in shift and capture alike
-  assign macro_men      = men & ~test_mode;
-  assign macro_bist_men = bist_men & in_range & ~test_mode;
+  assign macro_men = men & ~test_mode;
 
-  // BIST address range, data and compare
-  hrc_bist_data #(
+  // BIST registers, data and compare
+  hrc_bist_port #(
     .ADDRESS_BITS (BIST_ADDRESS_BITS)
-  ) u_bist_data (
+  ) u_bist_port (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .bist_en      (bist_en),
+    .bist_men     (bist_men),
+    .bist_wen     (bist_wen),
+    .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
-    .rdata        (rdata),
-    .in_range     (in_range),
+    .bist_compare (bist_compare),
+    .bist_clear   (bist_clear),
+    .macro_en     (macro_bist_en),
+    .macro_men    (macro_bist_men),
+    .macro_wen    (macro_bist_wen),
+    .macro_ren    (macro_bist_ren),
+    .macro_addr   (macro_bist_addr),
     .pattern_data (pattern_data),
-    .mismatch     (mismatch)
+    .rdata        (rdata),
+    .bist_fail    (bist_fail)
   );
 
   // Macro
@@ -62,11 +76,11 @@ module hrc_sram_256x64 (
     .A_DOUT      (macro_dout),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
+    .A_BIST_EN   (macro_bist_en),
     .A_BIST_MEN  (macro_bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr[BIST_ADDRESS_BITS-1:0]),
+    .A_BIST_WEN  (macro_bist_wen),
+    .A_BIST_REN  (macro_bist_ren),
+    .A_BIST_ADDR (macro_bist_addr),
     .A_BIST_DIN  (pattern_data),
     .A_BIST_BM   ({64{1'b1}})
   );
@@ -78,7 +92,7 @@ module hrc_sram_256x64 (
     if (!rst_n) begin
       read_issued <= 1'b0;
     end else begin
-      read_issued <= (macro_men & ~wen) | (macro_bist_men & bist_en & bist_ren);
+      read_issued <= (macro_men & ~wen) | (macro_bist_men & macro_bist_en & macro_bist_ren);
     end
   end
 
@@ -94,18 +108,6 @@ module hrc_sram_256x64 (
       rdata <= '0;
     end else begin
       rdata <= macro_dout;
-    end
-  end
-
-  // BIST fail flag
-  // In a compare cycle the pattern lines carry the expected data of the read two cycles earlier.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= 1'b0;
-    end else if (bist_clear) begin
-      bist_fail <= 1'b0;
-    end else if (bist_compare && mismatch) begin
-      bist_fail <= 1'b1;
     end
   end
 

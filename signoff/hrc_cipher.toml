@@ -33,11 +33,17 @@ sdc  = ["constraints/bist.sdc"]
 # Macros
 # ----------------------------------------------------------------------
 
+# Simulation models: the kit's behavioural core inside the bench's own
+# shell, which plants faults and checks the macro pins
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/hrc_macro_faults.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/hrc_sram_model.sv", "tb/hrc_sram_macros.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/hrc_macro_faults.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/hrc_sram_model.sv", "tb/hrc_sram_macros.sv"]
 
 # ----------------------------------------------------------------------
 # Scan
