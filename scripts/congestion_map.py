@@ -10,7 +10,8 @@
 # congestion.txt into FOLDER. The text gives the gcells over 100% and,
 # for the strip of the given width along the inner edge of each macro
 # column, the worst and 95th-percentile usage. It fails on a missing or
-# empty input.
+# empty input. Each band between two macros of a column and each gcell
+# over 100% are listed as well.
 
 import argparse
 import sys
@@ -75,6 +76,23 @@ def main():
                       f"{mask.sum()} gcells, worst {values[-1]:.1f}%, "
                       f"95th percentile {values[int(0.95 * (len(values) - 1))]:.1f}%, "
                       f"mean {values.mean():.1f}%, over 100%: {int((values > 100).sum())}")
+
+        # bands: the gaps between consecutive macros of the column
+        stack = sorted(boxes, key=lambda b: b[1])
+        for lower, upper in zip(stack, stack[1:]):
+            b0, b1 = lower[3], upper[1]
+            if b1 - b0 < 20.0:
+                continue
+            band = (mid_x >= x0) & (mid_x < x1) & (mid_y >= b0) & (mid_y < b1)
+            if not band.any():
+                fail(f"no gcell in the band y {b0:.0f} to {b1:.0f} um")
+            values = cells[band, 4]
+            report.append(f"{side} column band y {b0:.0f} to {b1:.0f} um: {band.sum()} gcells, "
+                          f"worst {values.max():.1f}%, over 100%: {int((values > 100).sum())}")
+
+    over = cells[cells[:, 4] > 100]
+    for x0, y0, x1, y1, value in over[np.argsort(-over[:, 4])][:20]:
+        report.append(f"over 100%: x {x0:.0f} to {x1:.0f} um, y {y0:.0f} to {y1:.0f} um, {value:.1f}%")
     (folder / "congestion.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
 
