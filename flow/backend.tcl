@@ -152,6 +152,16 @@ proc split_by_macros {pins boxes} {
 # stand: in run r10c a key-write bit for the lower key macros of both banks
 # got a repeater legalized west of the column, and its routed wire ran
 # 3.5 mm around it (1.66 ns of slew at the macro pin after repair).
+# Before the tree is built the clock nets still read as signal nets. They
+# are left to the tree builder.
+proc clock_pin_net {loads} {
+    foreach iterm $loads {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK A_CLK A_BIST_CLK}} { return 1 }
+    }
+    return 0
+}
+
 proc split_nets_by_macros {cell} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -164,6 +174,7 @@ proc split_nets_by_macros {cell} {
         if {$driver eq "NULL"} continue
         set loads [sink_iterms $net]
         if {[llength $loads] < 2} continue
+        if {[clock_pin_net $loads]} continue
         set parts [split_by_macros $loads $boxes]
         if {[llength $parts] < 2} continue
         lassign [$driver getAvgXY] ok dx dy
