@@ -113,6 +113,64 @@ foreach iterm $macro_pins {
     $iterm disconnect
 }
 
+# Band roots. Every clock sink of clk inside a band of a macro column
+# moves below one buffer at the band's mouth, so that no tree net has
+# pins in two bands. The builder drew 24 nets of run r10c's register tree
+# straight across the macros between two bands, and the router took them
+# around the column, which put 0.30 ns of the 0.95 ns routed skew on the
+# late end. A trial on r10c's placement with band roots routed to 0.48 ns.
+proc column_bands {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set columns [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+    set bands {}
+    dict for {x boxes} $columns {
+        set boxes [lsort -integer -index 0 $boxes]
+        for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
+            lassign [lindex $boxes $i] y0 y1 x0 x1
+            lassign [lindex $boxes [expr {$i + 1}]] z0 z1
+            if {$z0 - $y1 < [um 20]} continue
+            set west [expr {($x0 + $x1) / 2 < ([$die xMin] + [$die xMax]) / 2}]
+            lappend bands [list $x0 $y1 $x1 $z0 $west]
+        }
+    }
+    return $bands
+}
+set band_master [[ord::get_db] findMaster $::env(CTS_BAND_BUF)]
+set band_index 0
+foreach band [column_bands] {
+    lassign $band x0 y0 x1 y1 west
+    set group {}
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend group $iterm }
+    }
+    if {[llength $group] < 2} continue
+    set name band_clock_$band_index
+    set inst [odb::dbInst_create $block $band_master $name]
+    set mouth_x [expr {$west ? $x1 - [um 12] : $x0 + [um 4]}]
+    $inst setLocation $mouth_x [expr {($y0 + $y1) / 2}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $clock_net
+    [$inst findITerm X] connect $output
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "band root $name: [llength $group] sinks, band [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]"
+    incr band_index
+}
+global_connect
+detailed_placement
+
 # The kit's fanout limit of 8 binds clock nets too, so leaves take at
 # most 8 sinks. Trunk buffers stand up to CTS_BUF_DISTANCE apart.
 # The builder's obstruction handling took each macro pair and its band

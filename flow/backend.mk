@@ -17,6 +17,8 @@ export CTS_GATE_SPAN        = 150
 # trunk segment, and the register tree ran 10 levels deep (run r10c).
 export CTS_BUF_DISTANCE     = 400
 export CTS_SPLIT_BUF        = sg13g2_buf_8
+# root of each band's own tree, at the band's mouth
+export CTS_BAND_BUF         = sg13g2_buf_16
 export CTS_DELAY_BUF        = sg13g2_buf_2
 # delay of one chain stage at the slow corner, ns
 export CTS_DELAY_STEP       = 0.12
