@@ -43,6 +43,14 @@ stage_report 8_grt_initial
 # no electrical repair, which could only estimate the nets it adds.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 
+# Diodes and jumpers go in before the timing repair, so that the repair
+# sees the routes they change. Placed after it in run r11b, they moved
+# round-unit cells and took setup from -0.274 to -0.611 ns.
+congestion_report 8_grt_congestion_antennas
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN) {*}$congestion
+estimate_parasitics -global_routing
+
 # Setup is closed here with a margin, on the global-route estimate, which
 # follows the extraction (run record r10). The routed stage then only
 # sizes cells and repairs hold. Each round routes the changes again, and
@@ -72,9 +80,6 @@ puts [format "grt repair: setup %.3f ns, hold %.3f ns" [expr {[slow_setup] * 1e9
 # Antennas
 # ----------------------------------------------------------------------
 
-congestion_report 8_grt_congestion_antennas
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_MARGIN) {*}$congestion
 check_placement
 check_antennas -report_file $reports/8_grt_antennas.txt
 
