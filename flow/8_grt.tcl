@@ -74,6 +74,16 @@ for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
     global_route -end_incremental {*}$congestion
     estimate_parasitics -global_routing
 }
+
+# The hold buffers of the rounds can drive long nets (up to 0.36 pF on a
+# 0.30 pF limit in run r11a, which the routed stage could not size), so
+# the electrical repair runs once more before the last routes.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+congestion_report 8_grt_congestion_final
+global_route -end_incremental {*}$congestion
+estimate_parasitics -global_routing
 puts [format "grt repair: setup %.3f ns, hold %.3f ns" [expr {[slow_setup] * 1e9}] [expr {[worst_hold] * 1e9}]]
 
 # ----------------------------------------------------------------------
