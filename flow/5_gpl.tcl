@@ -17,6 +17,48 @@ set dbu   [$block getDbUnitsPerMicron]
 # Placement
 # ----------------------------------------------------------------------
 
+# The placer put round-unit logic into the east end of key band A (about
+# 300 cells at x 670 to 730 um in run r11a), whose horizontal tracks the
+# band's own macro connections need: 36 gcells overflowed there and the
+# detailed route left 20 shorts over the key macro's edge. A soft blockage
+# over the mouth end of each key band keeps the global placer out, while
+# legalization and repair may still put cells there.
+proc key_bands {} {
+    set columns [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] \
+                                              [[$inst getMaster] getName]]
+    }
+    set bands {}
+    dict for {x macros} $columns {
+        set macros [lsort -integer -index 0 $macros]
+        foreach lower [lrange $macros 0 end-1] upper [lrange $macros 1 end] {
+            lassign $lower y0 y1 x0 x1 master
+            if {[lindex $upper 0] - $y1 < [um 20]} continue
+            if {$master ne $::env(KEY_MACRO) || [lindex $upper 4] ne $::env(KEY_MACRO)} continue
+            lappend bands [list $x0 $y1 $x1 [lindex $upper 0]]
+        }
+    }
+    return $bands
+}
+
+set die    [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach band [key_bands] {
+    lassign $band x0 y0 x1 y1
+    if {$x1 < $middle} {
+        set x0 [expr {$x1 - [um $::env(KEY_BAND_MOUTH_BLOCK)]}]
+    } else {
+        set x1 [expr {$x0 + [um $::env(KEY_BAND_MOUTH_BLOCK)]}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    puts [format "soft blockage: x %.1f to %.1f um, y %.1f to %.1f um" \
+              [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 

@@ -114,6 +114,9 @@ export GRID_TAP_LENGTH     = 20.0
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY       = 0.60
+# soft blockage over the mouth end of each key band, um
+export KEY_BAND_MOUTH_BLOCK = 200
+export KEY_MACRO           = RM_IHPSG13_1P_64x64_c2_bm_bist
 # A global route of the plain timing-driven placement had no overflow, and
 # the routability mode only inflated cells, so it is off.
 export PLACE_ROUTABILITY   = 0
