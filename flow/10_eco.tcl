@@ -160,7 +160,16 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
 # Antennas and results
 # ----------------------------------------------------------------------
 
+# The extraction of each round drops the router's patches from every
+# wire, and on run r11a no antenna round routed after it, so its final
+# database had no patch and sign-off counted 9,741 minimum-area markers.
+# A last pass of the router then puts the patches back.
+check_antennas -report_file $reports/10_eco_antennas_before.txt
+set antenna_routes [ant::antenna_violation_count]
 route_antennas 10_eco $route_args
+if {$round > 0 && !$antenna_routes} {
+    detailed_route {*}$route_args -output_drc $reports/10_eco_drc_patches.rpt
+}
 check_placement
 
 write_db  $flow_dir/10_eco.odb
