@@ -32,7 +32,18 @@ setattr -set keep 1 t:$::env(CLOCK_GATE)
 
 # The S-box tables become ROMs, and a register ahead of one would be
 # moved behind it, which puts two S-boxes into one loop stage.
+# The BIST port registers of the ten macro wrappers have the same inputs,
+# and synthesis merged each set into one flop (run r11a), which put the
+# controller's long lines back on the compare paths and left the rtl
+# check without partners for them. opt_merge merges only cell types that
+# it knows, so these flops take a type of their own through synthesis.
+yosys proc
+opt_dff -nodffe -nosdff
+select -set unmerged w:$::env(UNMERGED_REGISTERS) %ci1:+\$adff\[Q\] t:\$adff %i
+chtype -set \$__unmerged_adff @unmerged
 synth -flatten -top $::env(TOP) -noabc -nordff
+chtype -set \$adff t:\$__unmerged_adff
+techmap t:\$adff
 opt_clean -purge
 
 # Flops are named after the register they hold before mapping, so the

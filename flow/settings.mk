@@ -37,6 +37,8 @@ export THREADS             = 4
 # ----------------------------------------------------------------------
 
 export TOP                 = hrc_cipher
+# registers that synthesis must not merge with their equals
+export UNMERGED_REGISTERS  = *.u_bist_port.*_q
 export ROUND_UNITS        ?= 2
 export SYNTH_DELAY_PS      = 6500
 export ABC_SCRIPT          = flow/abc_timing.script
