@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# bist_sim.py     memory BIST run on a netlist, clean and with a fault
+# bist_sim.py     memory BIST run on a netlist, clean and with stuck cells
 # ----------------------------------------------------------------------
 
 import argparse
@@ -69,11 +69,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="netlist (.v) or database (.odb)")
     parser.add_argument("--work", default="build/dft/bist")
-    parser.add_argument("--fault-macro", default="g_stream[1].u_ks_fifo.u_lower.u_macro",
-                        help="instance of the macro that gets the stuck cell")
-    parser.add_argument("--fault-address", type=int, default=37)
-    parser.add_argument("--fault-bit", type=int, default=5)
-    parser.add_argument("--fault-value", type=int, default=1)
+    parser.add_argument("--fault", action="append",
+                        help="stuck cell MACRO:WORD:BIT:VALUE, one run each (default: one in a FIFO macro "
+                             "and one in the last word of a key macro)")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -84,16 +82,27 @@ def main():
     names = write_includes(work, netlist)
     if len(names) != 10:
         raise CheckError(f"expected ten macros, found {len(names)}")
-    if args.fault_macro not in names:
-        raise CheckError(f"no macro {args.fault_macro}; the macros are {names}")
-    fault_index = names.index(args.fault_macro)
+    faults = args.fault or ["g_stream[1].u_ks_fifo.u_lower.u_macro:37:5:1",
+                            "u_key_store.g_bank[0].upper.u_macro:63:40:0"]
+    runs = [("clean", [])]
+    for number, fault in enumerate(faults):
+        try:
+            macro, address, bit, value = fault.rsplit(":", 3)
+            address, bit, value = int(address), int(bit), int(value)
+        except ValueError:
+            raise CheckError(f"fault '{fault}' is not MACRO:WORD:BIT:VALUE")
+        if macro not in names:
+            raise CheckError(f"no macro {macro}; the macros are {names}")
+        # the model masks a word past its depth to a lower one
+        depth = DEPTH[netlist.cells[macro]["type"]]
+        if not 0 <= address < depth or not 0 <= bit < 64:
+            raise CheckError(f"fault '{fault}' lies outside the {depth}x64 macro")
+        runs.append((f"fault{number}", [f"+fault_macro={names.index(macro)}", f"+fault_address={address}",
+                                        f"+fault_bit={bit}", f"+fault_value={value}"]))
 
     sources = [gm.ROOT / "tests" / "bist_tb.sv", verilog, *gm.liberty_cell_models(work), *gm.SRAM_MODELS]
     binary = gm.verilator("bist_tb", sources, work, defines=["FUNCTIONAL"], includes=[work])
     common = [f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"]
-    runs = [("clean", []),
-            ("fault", [f"+fault_macro={fault_index}", f"+fault_address={args.fault_address}",
-                       f"+fault_bit={args.fault_bit}", f"+fault_value={args.fault_value}"])]
     errors = []
     for name, plusargs in runs:
         log = work / f"bist_{name}.log"
@@ -106,7 +115,8 @@ def main():
             print(f"  {line}")
     if errors:
         raise CheckError("\n".join(errors))
-    print(f"BIST PASS: ten macros tested, stuck cell in {args.fault_macro} found")
+    found = ", ".join(fault.rsplit(":", 3)[0] for fault in faults)
+    print(f"BIST PASS: ten macros tested, stuck cells found one run each in {found}")
 
 
 if __name__ == "__main__":
