@@ -348,5 +348,10 @@ of branches, and 30 of 30 and 18 of 20 mutants are caught. The two
 survivors are the inverted reset term of one capture clock-gate enable,
 which only a scan shift can observe, and a key expander busy flag stuck
 at 0. The sequential equivalence of D5 compares the wrappers as they were
-before D6 and no longer applies to them. The bist-mode timing of a layout
-with the change has not been run, so D6 stays open.
+before D6 and no longer applies to them. Run r11a timed the bist mode of
+a layout with the change, but synthesis had merged the ten wrappers'
+equal BIST port registers into one flop each (the rtl check failed on
+them), so the registers stood at the controller rather than in the
+wrappers; no BIST path was among its setup misses. Synthesis keeps them
+apart from commit 77ed19c on, and D6 stays open until a layout with them
+apart has been timed.

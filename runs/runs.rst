@@ -44,10 +44,15 @@ r09b  3fa684b*     global route  2            -1.356    -29.15    -0.173      4 
 r10a  8516ee8      GDS after ECO 2            -1.144    -9.590    -0.006      5          0         750,712
 r10b  c88a01b      GDS after ECO 2            -1.085    -30.85    +0.000      3          0         764,579
 r10c  0d3123d      GDS, release  2            -0.621    -1.121    +0.016      0          0         758,552
+r11a  68bb4af      GDS           2            -0.078    -0.149    +0.041      58         80        773,901
+r11b  68bb4af*     GDS           2            -0.260    -1.764    +0.042      74         48        not recorded
+r11c  d7803a6*     running       2            -0.219    -1.255    +0.040      110        not run   not recorded
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
-record says how). Run r01 was made on the working tree before commit e166228, before the
+record says how). The r11c row gives the global-route figures, where the
+run stood when the table was written; runs r11d and r11e were in their
+first stages. Run r01 was made on the working tree before commit e166228, before the
 stream counters existed, so its cell count is not comparable.
 
 Records:
@@ -58,6 +63,7 @@ Records:
 - r05 and r06: *Run r05: table S-box at two round units, to GDS*
 - r07 to r09: *Run r07: routing kept off the macros, to GDS*
 - r10: *Run r10: flow estimates and views aligned with sign-off*
+- r11: *Run r11: runs toward release 1.1*
 
 The file ``signoff.csv`` holds the main figures of run r10c as the
 sign-off command writes them (``signoff run ... --record``), against

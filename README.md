@@ -30,6 +30,16 @@ and 23). The floorplan check's engine clearance also stays open (95 of 465
 engine flops within 100 um of the west column). Every miss is listed in
 `signoff/pending` and below, with its cause.
 
+Work toward release 1.1 is on `main` and not yet released: the BIST port
+registers and staged compare of review row D6, supply taps that a chip
+reaches from the die edge, setup closed at global route with a routed
+stage that only sizes cells and repairs hold, and a clock tree with a
+branch for each band. Run r11a, the first full build of it, removed the
+release 1.0 misses of the BIST compare, the key-write data inputs and the
+clock-pin slew, but brought five new ones, each traced to its cause and
+fixed except one (the IR drop of the new taps); see *Development after
+release 1.0* below and the run record r11.
+
 ## Targets and measured results
 
 Each figure names the run and commit that produced it; runs are described in
@@ -98,6 +108,30 @@ a94f87c, and `make handoff` wrote and read back every hand-off view
 is in `runs/r10_extracted_rc.rst`, section 5. The block is not signed off;
 the release goes on from this best routed database with the misses below.
 
+## Development after release 1.0
+
+The figures of run r11a (commit 68bb4af, `make signoff` on a clean
+checkout; run record r11, section 3) are listed below against release
+1.0. Its verdict was SIGNOFF FAIL.
+
+| Item | Release 1.0 (r10c) | r11a, 68bb4af |
+|---|---|---|
+| Setup, slow corner | -0.620 ns, 4 endpoints | -0.116 ns, 3 endpoints (`dn0_ready` to `up_ready`, two round-unit flops) |
+| Clock-pin slew at typical | 152.3 ps on 1 register | met |
+| Slew and capacitance at slow | 13 and 1 pins over | 0 and 3 over (hold buffers on long nets) |
+| Routing, DRC, LVS | clean | shorts on Metal4 in key band A, and minimum-area markers from router patches that the last extraction dropped |
+| rtl | pass | fail: synthesis merged the ten wrappers' BIST port registers |
+| Static IR drop, VDD (locked limit 1.6%) | 1.21% | 1.69%: the VSS tap stubs cut the outer VDD strap beside each VDD tap |
+| Routed skew, `clk`, slow | 0.96 ns | 0.69 ns (0.38 ns with band roots, run r11b) |
+| Engine flops within 100 um of the west column | 95 of 465 | 64 of 462 |
+| Bench, coverage, mutants, gatesim | pass | pass (16 of 16; 99.8% / 99.2%; 100% / 90%; 24 of 24) |
+
+The fixes for the merged registers (commit 77ed19c), the dropped patches
+(7e377f4), the key-band congestion (8012eee, no overflow at global route
+in run r11d) and the hold buffers (21ee2d0) are in; run r11e carries all
+of them and had not finished when this was written. The IR drop of the
+new taps is not fixed. `signoff/pending` still describes release 1.0.
+
 ## Open items
 
 Each stands in `signoff/pending` with its cause; the record of run r10
@@ -107,9 +141,9 @@ gives the figures of runs r10a to r10c.
   is the BIST compare of a key-bank wrapper: each `bist_pattern` line runs
   about 700 um from the controller to the west column on single-strength
   repeaters, and the 64-bit compare and OR reduction ends in one
-  `bist_fail` flop beyond the band's mouth. Registering partial compare
-  results near their bits is the fix; it is an RTL change (a BIST pipeline
-  stage) that needs a review first and was not made. The others are a
+  `bist_fail` flop beyond the band's mouth. On `main` each wrapper
+  registers the BIST lines and a mismatch flag per 16 bits (review row
+  D6), and the compare is off the list of misses in run r11a. The others are a
   key-write data input of a key macro behind a single-strength repeater on
   0.42 pF (-0.370 ns, also the worst slew miss) and two round-unit flops
   (-0.025 and -0.022 ns); in r07 the round units held all 26 failing
@@ -126,25 +160,28 @@ gives the figures of runs r10a to r10c.
   column. The router's congestion map (`runs/r10c_congestion.png`) leaves
   the 100 um strip free of overflow but puts its three overflowing gcells
   in key band A, so the specification's figure is kept.
-- The VSS supply taps sit on the inner TopMetal2 straps, so a chip wire on
-  TopMetal2 from the die edge would cross the VDD strap to reach them
+- Release 1.0's VSS supply taps sit on the inner TopMetal2 straps, so a
+  chip wire on TopMetal2 from the die edge would cross the VDD strap to
+  reach them. On `main` every tap is a stub to the die edge, and the
+  floorplan check fails a tap that cannot be reached (it fails on r10c);
+  the gaps that the VSS stubs cut in the outer VDD strap raised the VDD
+  drop to 1.69% in run r11a, over the locked 1.6%
   (*Ochre-HRC cipher block: integration*, section 7).
-- The routed repair's incremental global route runs without
-  `-allow_congestion`, so a repair that leaves one gcell over capacity
-  stops the stage with GRT-0116, and with that switch the detailed router
-  refuses the congested guides (DRT-0352). Run r10c's own repair did not
-  meet it; a trial of a sizing-only repair on r10c's routed database did
-  (run record r10, section 7).
-- The incremental global routes of the global-route and routed-repair
-  stages write their congestion reports to a file with a garbled name in
-  the working folder (a file named by the byte 0x05 after run r10c), so
-  those two reports are lost; the stray file is not part of the
-  repository.
+- On `main` the routed repair only sizes cells and repairs hold, keeps
+  unchanged cells in place, and its incremental global route accepts
+  congestion. In runs r11a and r11b it met neither GRT-0116 nor DRT-0352;
+  release 1.0's flow could stop on either (run record r10, section 7).
+- Release 1.0's incremental global routes wrote their congestion reports
+  to a file with a garbled name, because the router keeps only the
+  pointer to the name. On `main` the names live in session variables,
+  and run r11a wrote its routed repair's report under its own name.
 
-The RTL was frozen at commit 9d5469e. Two changes followed, each with a
-report as its reason and a proof of equivalence: the engine's issue history
-is read from the delay stages (review row D4, rtl check), and both macro
-wrappers share one BIST data module (review row D5).
+The RTL was frozen at commit 9d5469e. Three changes followed, each with a
+report as its reason: the engine's issue history is read from the delay
+stages (review row D4, rtl check), both macro wrappers share one BIST data
+module (review row D5, equivalence proof), and, after release 1.0, each
+wrapper registers its BIST lines and stages its compare (review row D6,
+reviewed before it was built, covered by `test=bist_faults`).
 
 ## Known weaknesses
 
@@ -161,10 +198,11 @@ wrappers share one BIST data module (review row D5).
   one module and the draw no longer picks it) and the reset of the fuse
   constant words (key loading is refused until all four words are
   captured, so the reset value never reaches a port).
-- Not covered by the bench: a core reset during a BIST run, a failing
-  macro seen through `bist_fail` (the BIST netlist simulation covers it),
-  latency under backpressure, and three of the model's known answers whose
-  data numbers need longer frames than a run allows.
+- Not covered by the bench: latency under backpressure, and three of the
+  model's known answers whose data numbers need longer frames than a run
+  allows. On `main`, `test=bist_faults` covers a core reset during a BIST
+  run and faulty macros seen through `bist_fail` and `BIST_STATUS`, on
+  testbench macro models that wrap the kit's behavioural core.
 - Scan can read keys loaded before test mode unless the chip's test
   controller asserts both resets on entry to test (specification, section
   6.3).
