@@ -304,35 +304,40 @@ TopMetal2 from the die edge.
 
 The taps are placed in pairs. The VDD tap of a pair is centred at 17%, 50%
 or 83% of the die width on the south edge, or at 25% or 75% of the
-distance from the west edge to the keep-out on the north edge, and the VSS
-tap is centred 25 um east of it. The VSS stub crosses the outer VDD strap
-through a 30 um gap cut in that strap, which leaves 5 um on each side of
-the stub, the wide-line space of TopMetal2 (rule TM2.bR of the *SG13G2
-Layout Rules*, section 5.25). A VDD TopVia2 array that would fall in a gap
-is left out. No TopMetal2 of one rail lies between the die edge and a tap
+distance from the west edge to the keep-out on the north edge. The VSS tap
+is centred over the first VSS TopMetal1 strap east of the VDD tap whose
+gap in the outer VDD strap holds no VDD TopMetal1 strap, 33 to 77 um east
+of the VDD tap. The VSS stub crosses the outer VDD strap through a 30 um
+gap, which leaves 5 um on each side of the stub, the wide-line space of
+TopMetal2 (rule TM2.bR of the *SG13G2 Layout Rules*, section 5.25). The
+outer VDD strap so keeps every TopVia2 array and is fed on both sides of
+each VDD tap. A first placement, with each VSS tap 25 um east of its VDD
+tap, put the gaps beside the VDD taps and took three VDD TopVia2 arrays,
+and the static VDD drop of run r11a rose to 1.69%. No TopMetal2 of one rail lies between the die edge and a tap
 of the other, so each tap is reached from its own edge without crossing
 the other rail. The floorplan check fails a tap whose path from the die
 edge through the pin, 2 um wider than the pin on each side, holds
 TopMetal2 of the other rail.
 
 The pins, the gaps and the feed points below were written by the
-power-grid stage on the floorplan of run r10c. The feed point is where a
-tap joins its strap, and the stage writes it to its report of source
-points for the IR analysis.
+power-grid stage of the present flow on the floorplan of run r11a. No
+block has been routed with them yet, so their static drop is not
+measured. The feed point is where a tap joins its strap, and the stage
+writes it to its report of source points for the IR analysis.
 
 ======= ====== ===================== ===================== ===================== ======================
 Rail    Edge   Pin x (um)            Pin y (um)            VDD strap gap x (um)  Feed point x, y (um)
 ======= ====== ===================== ===================== ===================== ======================
 VDD     south  407.38 to 427.38      0.00 to 20.12         none                  417.38, 17.62
-VSS     south  432.38 to 452.38      0.00 to 30.12         427.38 to 457.38      442.38, 27.62
+VSS     south  470.36 to 490.36      0.00 to 30.12         465.36 to 495.36      480.36, 27.62
 VDD     south  1,217.60 to 1,237.60  0.00 to 20.12         none                  1,227.60, 17.62
-VSS     south  1,242.60 to 1,262.60  0.00 to 30.12         1,237.60 to 1,267.60  1,252.60, 27.62
+VSS     south  1,250.36 to 1,270.36  0.00 to 30.12         1,245.36 to 1,275.36  1,260.36, 27.62
 VDD     south  2,027.82 to 2,047.82  0.00 to 20.12         none                  2,037.82, 17.62
-VSS     south  2,052.82 to 2,072.82  0.00 to 30.12         2,047.82 to 2,077.82  2,062.82, 27.62
+VSS     south  2,090.36 to 2,110.36  0.00 to 30.12         2,085.36 to 2,115.36  2,100.36, 27.62
 VDD     north  393.80 to 413.80      1,515.12 to 1,534.68  none                  403.80, 1,517.62
-VSS     north  418.80 to 438.80      1,505.12 to 1,534.68  413.80 to 443.80      428.80, 1,507.62
+VSS     north  470.36 to 490.36      1,505.12 to 1,534.68  465.36 to 495.36      480.36, 1,507.62
 VDD     north  1,201.40 to 1,221.40  1,515.12 to 1,534.68  none                  1,211.40, 1,517.62
-VSS     north  1,226.40 to 1,246.40  1,505.12 to 1,534.68  1,221.40 to 1,251.40  1,236.40, 1,507.62
+VSS     north  1,250.36 to 1,270.36  1,505.12 to 1,534.68  1,245.36 to 1,275.36  1,260.36, 1,507.62
 ======= ====== ===================== ===================== ===================== ======================
 
 Release 1.0 (run r10c) was built before this tap design. Its taps are

@@ -57,10 +57,10 @@ pdngen
 # Five TopMetal2 taps a rail: three on the south edge and two on the north
 # edge west of the keep-out. Each tap is a stub from its rail's edge strap
 # out to the die edge, covered by the pin. At each place the rail of the
-# outermost strap keeps the nominal x, and the other rail's tap sits one
-# tap width and one space east of it, its stub passing through a gap cut
-# in the outer strap. A chip wire thus reaches every tap from the die
-# edge without crossing the other rail.
+# outermost strap keeps the nominal x, and the other rail's tap sits east
+# of it, its stub passing through a gap cut in the outer strap. A chip
+# wire thus reaches every tap from the die edge without crossing the other
+# rail.
 set top_metal2 [$tech findLayer TopMetal2]
 set die        [$block getDieArea]
 set ko_left    [$die xMax]
@@ -149,6 +149,40 @@ proc add_tap {block layer name edge x width strap} {
     return [list $x $feed_y]
 }
 
+# x ranges of a net's TopMetal1 straps
+proc top_metal1_straps {net} {
+    set layer  [[ord::get_db_tech] findLayer TopMetal1]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend straps [list [$box xMin] [$box xMax]] }
+        }
+    }
+    return [lsort -integer -index 0 $straps]
+}
+
+# The inner rail's tap sits over one of its own TopMetal1 straps east of
+# the outer tap, where the gap that it needs in the outer strap holds no
+# TopMetal1 strap of the outer rail. The outer strap then keeps all its
+# TopVia2 arrays and is fed on both sides of its tap. In run r11a the gaps
+# stood right beside the VDD taps and took three VDD TopVia2 arrays, and
+# the VDD drop rose from 1.21% to 1.69%.
+proc inner_tap_x {block inner outer start half space} {
+    set margin [um 3.0]
+    foreach strap [top_metal1_straps [$block findNet $inner]] {
+        set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+        set low    [expr {$centre - $half - $space}]
+        set high   [expr {$centre + $half + $space}]
+        if {$low < $start} continue
+        set clear 1
+        foreach other [top_metal1_straps [$block findNet $outer]] {
+            if {[lindex $other 1] + $margin > $low && [lindex $other 0] - $margin < $high} { set clear 0 }
+        }
+        if {$clear} { return $centre }
+    }
+    error "pdn: no place for a $inner tap east of x [microns $start]"
+}
+
 foreach name {VDD VSS} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create [$block findNet $name] $name] }
@@ -167,12 +201,12 @@ foreach {edge places} [list south $south_taps north $north_taps] {
             lassign [list VSS VDD $vss] outer inner outer_strap
         }
 
-        set inner_x     [expr {$x + $tap_width + $tap_space}]
+        set inner_x     [inner_tap_x $block $inner $outer [expr {$x + $half}] $half $tap_space]
         set inner_strap [edge_strap [$block findNet $inner] $top_metal2 $edge \
                              [expr {$inner_x - $half}] [expr {$inner_x + $half}]]
         lappend feeds($inner) [add_tap $block $top_metal2 $inner $edge $inner_x $tap_width $inner_strap]
 
-        set low     [expr {$x + $half}]
+        set low     [expr {$inner_x - $half - $tap_space}]
         set high    [expr {$inner_x + $half + $tap_space}]
         set removed [cut_strap $outer_strap $low $high]
         puts [format "gap  %-3s %-5s x %8.2f to %8.2f, %d TopVia2 array(s) removed" $outer $edge \

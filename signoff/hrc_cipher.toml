@@ -122,5 +122,5 @@ output_ns = [0.0, 10.0]
 [power]
 sources.VDD = [["TopMetal2", 417.38, 17.62], ["TopMetal2", 1227.60, 17.62], ["TopMetal2", 2037.82, 17.62],
                ["TopMetal2", 403.80, 1517.62], ["TopMetal2", 1211.40, 1517.62]]
-sources.VSS = [["TopMetal2", 442.38, 27.62], ["TopMetal2", 1252.60, 27.62], ["TopMetal2", 2062.82, 27.62],
-               ["TopMetal2", 428.80, 1507.62], ["TopMetal2", 1236.40, 1507.62]]
+sources.VSS = [["TopMetal2", 480.36, 27.62], ["TopMetal2", 1260.36, 27.62], ["TopMetal2", 2100.36, 27.62],
+               ["TopMetal2", 480.36, 1507.62], ["TopMetal2", 1260.36, 1507.62]]
