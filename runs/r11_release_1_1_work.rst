@@ -45,8 +45,8 @@ Electrical at global route  repair again after the timing rounds         21ee2d0
 Router patches              a last detailed route when no antenna        7e377f4    r11a: 9,741 minimum-area markers
                             round follows the last extraction
 Supply taps                 TopMetal2 stub from each tap to the die      7355bc8    VSS taps behind the VDD strap
-                            edge, VSS stubs through gaps in the VDD
-                            strap
+                            edge, VSS stubs through gaps in the VDD      647daae    (second: r11a VDD drop 1.69%)
+                            strap, gaps clear of VDD TopMetal1
 Congestion reports          names kept in session variables              53b049a    a file named by the byte 0x05
 =========================== ============================================ ========== =========================================
 
@@ -160,10 +160,12 @@ Five causes were found on r11a, each with its fix:
 - Tap gaps. The VSS stubs cut the outermost VDD strap beside each VDD tap
   and removed three TopVia2 arrays, so each VDD tap feeds its strap on one
   side only. The mean VDD drop rose from 11.0 to 16.8 mV and the worst to
-  20.3 mV (1.69% against the locked 1.6%); VSS stayed at 1.19%. This is
-  not fixed yet. A TopMetal1 bridge across each gap, or VSS taps placed
-  away from the VDD taps so that the cut does not touch a VDD feed, are
-  the candidates.
+  20.3 mV (1.69% against the locked 1.6%); VSS stayed at 1.19%. Each VSS
+  tap now sits over a VSS TopMetal1 strap 33 to 77 um east of its VDD
+  tap, where the gap holds no VDD TopMetal1 strap, so no VDD TopVia2 array
+  is lost and each VDD tap feeds its strap on both sides (647daae). On
+  r11a's floorplan both nets stay connected, every tap is reachable and
+  TM2.bR is clean; the drop is not measured until a routed run.
 
 Own checks on r11a: scan shift through 8 chains (4,843 flops) and the
 four-state check pass, and the BIST simulation finds its stuck cell. The
@@ -199,7 +201,8 @@ band roots went from 0.326 to 0.689 ns.
 - Release 1.1 was not built: no run has passed sign-off. Run r11e, with
   every fix above except the tap gaps, was still running when this record
   was written.
-- The IR regression of the tap gaps is open (section 3).
+- The IR drop with the new tap placement of 647daae is not measured; no
+  run has been routed with it (section 3).
 - Engine clearance stays open, and the specification's 100 um figure is
   kept. The congestion map of r11a puts 36 gcells over capacity in key
   band A and 7 in key band B (worst 114.7%; both 100 um strips stay at or

@@ -37,8 +37,8 @@ stage that only sizes cells and repairs hold, and a clock tree with a
 branch for each band. Run r11a, the first full build of it, removed the
 release 1.0 misses of the BIST compare, the key-write data inputs and the
 clock-pin slew, but brought five new ones, each traced to its cause and
-fixed except one (the IR drop of the new taps); see *Development after
-release 1.0* below and the run record r11.
+fixed; the fix for the IR drop of the new taps is not yet measured. See
+*Development after release 1.0* below and the run record r11.
 
 ## Targets and measured results
 
@@ -129,8 +129,10 @@ checkout; run record r11, section 3) are listed below against release
 The fixes for the merged registers (commit 77ed19c), the dropped patches
 (7e377f4), the key-band congestion (8012eee, no overflow at global route
 in run r11d) and the hold buffers (21ee2d0) are in; run r11e carries all
-of them and had not finished when this was written. The IR drop of the
-new taps is not fixed. `signoff/pending` still describes release 1.0.
+of them and had not finished when this was written. The VSS taps moved
+again so that their gaps leave the VDD grid whole (647daae); no routed run
+has measured the drop since. `signoff/pending` still describes release
+1.0.
 
 ## Open items
 
@@ -163,9 +165,11 @@ gives the figures of runs r10a to r10c.
 - Release 1.0's VSS supply taps sit on the inner TopMetal2 straps, so a
   chip wire on TopMetal2 from the die edge would cross the VDD strap to
   reach them. On `main` every tap is a stub to the die edge, and the
-  floorplan check fails a tap that cannot be reached (it fails on r10c);
-  the gaps that the VSS stubs cut in the outer VDD strap raised the VDD
-  drop to 1.69% in run r11a, over the locked 1.6%
+  floorplan check fails a tap that cannot be reached (it fails on r10c).
+  The first placement of the VSS stubs cut the outer VDD strap beside each
+  VDD tap and raised the VDD drop to 1.69% in run r11a, over the locked
+  1.6%; the VSS taps now sit where the gaps leave every VDD TopVia2 array
+  in place (commit 647daae), and the drop is not yet measured
   (*Ochre-HRC cipher block: integration*, section 7).
 - On `main` the routed repair only sizes cells and repairs hold, keeps
   unchanged cells in place, and its incremental global route accepts
