@@ -232,7 +232,7 @@ simulations on a netlist), `make peak-load ir-em tm2-spacing` (grid checks),
 by the tools that consume them; *Ochre-HRC cipher block: integration*,
 section 10), and `make congestion` (the global router's congestion map of
 the routed block as a picture, with the figures of the strips beside the
-macro columns).
+macro columns and of the bands between their macros).
 
 ## Tools
 
