@@ -61,9 +61,20 @@ proc worst_hold {} {
                       [sta::worst_slack_scene [sta::find_scene fast] min])}]
 }
 set setup_margin [expr {$::env(GRT_SETUP_MARGIN) * 1e-9}]
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-    puts [format "grt round %d: setup %.3f ns, hold %.3f ns" $round [expr {[slow_setup] * 1e9}] [expr {[worst_hold] * 1e9}]]
-    if {[slow_setup] >= $setup_margin && [worst_hold] >= 0} break
+    puts [format "grt round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $round \
+              [expr {[slow_setup] * 1e9}] [expr {[worst_hold] * 1e9}] [electrical_misses]]
+    if {[slow_setup] >= $setup_margin && [worst_hold] >= 0 && [electrical_misses] == 0} break
+
+    # The hold buffers of a round can drive long nets (up to 0.36 pF on a
+    # 0.30 pF limit in run r11a, where delay cells have no stronger size),
+    # so the next round repairs them first.
+    if {$round > 0} {
+        repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+    }
     if {[slow_setup] < $setup_margin} {
         repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_utilization 70
     }
@@ -74,16 +85,6 @@ for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
     global_route -end_incremental {*}$congestion
     estimate_parasitics -global_routing
 }
-
-# The hold buffers of the rounds can drive long nets (up to 0.36 pF on a
-# 0.30 pF limit in run r11a, which the routed stage could not size), so
-# the electrical repair runs once more before the last routes.
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-congestion_report 8_grt_congestion_final
-global_route -end_incremental {*}$congestion
-estimate_parasitics -global_routing
 puts [format "grt repair: setup %.3f ns, hold %.3f ns" [expr {[slow_setup] * 1e9}] [expr {[worst_hold] * 1e9}]]
 
 # ----------------------------------------------------------------------

@@ -53,7 +53,7 @@ export GRT_CAP_MARGIN       = 20
 # setup is closed at global route with this margin, ns, in up to this
 # many rounds of repair and incremental routing
 export GRT_SETUP_MARGIN     = 0.1
-export GRT_REPAIR_ROUNDS    = 3
+export GRT_REPAIR_ROUNDS    = 4
 export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_ITERATIONS   = 5
 export ANTENNA_MARGIN       = 15
