@@ -87,12 +87,29 @@ Run   Placed   Tree     Global     Global     Detailed  Final     Skew     Skew
 r10c  +0.006   -0.063   -1.642     -0.638     -0.388    -0.621    0.535    0.962
 r11a  -0.144   -0.223   -1.894     -0.221     -0.136    -0.078    0.326    0.689
 r11b  -0.144   -0.060   -6.119     -0.611     -0.674    (stopped) 0.365    0.378
-r11c  -0.144   -0.246   see text   -0.219     see text  see text  0.530    see text
-r11d  -0.300   -0.447   see text
+r11c  -0.144   -0.246   -1.425     -0.219     (stopped) (stopped) 0.530    (stopped)
+r11d  -0.300   -0.447   -2.909     -0.814     (running) (running) 0.395    (running)
+r11e  -0.042   -0.208   -4.527     -0.315     (running) (running) 0.326    (running)
 ===== ======== ======== ========== ========== ========= ========= ======== =========
 
 Global route overflow before repair was 0 in r10c, 58 in r11a, 74 in
-r11b, 110 in r11c and 0 in r11d.
+r11b, 110 in r11c, and 0 in r11d and r11e, which have the soft blockages
+over the key band mouths. The initial global-route figures of r11b, r11d
+and r11e come before any repair at that stage and include long nets that
+its electrical repair then buffers. Run r11c was stopped in detailed
+routing to free its cores; r11d and r11e were still routing when this
+record was written.
+
+The electrical repair that commit 21ee2d0 put after the timing rounds
+cost setup in both runs that had it: r11d went from -0.180 ns after its
+rounds to -0.814 ns (18 buffers on 16 nets, then an incremental route),
+and r11e from +0.058 ns to -0.315 ns. Commit 8d57ce7 moves that repair to
+the start of each round after the first, ahead of the round's timing
+repair, and ends the rounds only with setup over the margin, hold met and
+no slew or capacitance miss. The stage run again on r11d's tree database
+with it ended at -0.180 ns with no electrical miss, in four rounds
+(-1.803, -0.246, -0.180, -0.187 ns at their starts). The worst endpoint
+there is the input path to ``up_ready``.
 
 3. Sign-off of run r11a
 =======================
@@ -204,10 +221,14 @@ band roots went from 0.326 to 0.689 ns.
 - The IR drop with the new tap placement of 647daae is not measured; no
   run has been routed with it (section 3).
 - Engine clearance stays open, and the specification's 100 um figure is
-  kept. The congestion map of r11a puts 36 gcells over capacity in key
-  band A and 7 in key band B (worst 114.7%; both 100 um strips stay at or
-  under 100%), and r11c's global route had 110 gcells over before repair.
-  The map of r11d, the first run without overflow, was not yet drawn.
+  kept until the release run's map decides it. The congestion map of
+  r11a puts 36 gcells over capacity in key band A and 7 in key band B
+  (worst 114.7%; both 100 um strips stay at or under 100%), and r11c's
+  global route had 110 gcells over before repair. The map of r11d, with
+  the soft blockages, has no gcell over 100% in either strip or in any
+  band (worst 100.0%), with 39 of 468 engine flops within 100 um of the
+  west column (r10c: 95 of 465). Whether its detailed route closes was not
+  known when this record was written.
 - Clock-pin slew met sign-off's 150 ps in r11a (143.5 ps at typical), but
   not the margin of about 120 ps aimed at. Mean insertion of the ``clk``
   registers was 2.482, 1.560 and 1.046 ns at slow, typical and fast (r10c:
