@@ -212,6 +212,11 @@ non-default rule. With a root buffer at each band's mouth, r11b's routed
 skew was 0.378 ns against 0.365 ns at its tree stage, where r11a without
 band roots went from 0.326 to 0.689 ns.
 
+Pictures: ``r11a_routed.png`` (``make final`` on r11a, drawn by
+``scripts/gds_image.py``), and ``r11a_congestion.png`` and
+``r11d_congestion.png`` (``make congestion``, drawn by
+``scripts/congestion_map.py``), in this folder.
+
 5. Not done or not checked
 ==========================
 
