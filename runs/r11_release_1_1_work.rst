@@ -88,7 +88,7 @@ r10c  +0.006   -0.063   -1.642     -0.638     -0.388    -0.621    0.535    0.962
 r11a  -0.144   -0.223   -1.894     -0.221     -0.136    -0.078    0.326    0.689
 r11b  -0.144   -0.060   -6.119     -0.611     -0.674    (stopped) 0.365    0.378
 r11c  -0.144   -0.246   -1.425     -0.219     (stopped) (stopped) 0.530    (stopped)
-r11d  -0.300   -0.447   -2.909     -0.814     (running) (running) 0.395    (running)
+r11d  -0.300   -0.447   -2.909     -0.814     -0.346    (running) 0.395    0.401
 r11e  -0.042   -0.208   -4.527     -0.315     (running) (running) 0.326    (running)
 ===== ======== ======== ========== ========== ========= ========= ======== =========
 
@@ -232,8 +232,11 @@ Pictures: ``r11a_routed.png`` (``make final`` on r11a, drawn by
   global route had 110 gcells over before repair. The map of r11d, with
   the soft blockages, has no gcell over 100% in either strip or in any
   band (worst 100.0%), with 39 of 468 engine flops within 100 um of the
-  west column (r10c: 95 of 465). Whether its detailed route closes was not
-  known when this record was written.
+  west column (r10c: 95 of 465). Its detailed route ended with no marker
+  (r11a: 20), with setup -0.346 ns at the BIST group flags of two wrappers,
+  fed by the merged pattern register that r11e no longer has, and three
+  slew misses on one FIFO macro's BIST data inputs from the same merged
+  register.
 - Clock-pin slew met sign-off's 150 ps in r11a (143.5 ps at typical), but
   not the margin of about 120 ps aimed at. Mean insertion of the ``clk``
   registers was 2.482, 1.560 and 1.046 ns at slow, typical and fast (r10c:

@@ -47,14 +47,14 @@ r10c  0d3123d      GDS, release  2            -0.621    -1.121    +0.016      0 
 r11a  68bb4af      GDS           2            -0.078    -0.149    +0.041      58         80        773,901
 r11b  68bb4af*     GDS           2            -0.260    -1.764    +0.042      74         48        not recorded
 r11c  d7803a6*     global route  2            -0.219    -1.255    +0.040      110        not run   not recorded
-r11d  8012eee*     global route  2            -0.814    -3.733    +0.042      0          not run   773,604
+r11d  8012eee*     routed        2            -0.346    -0.839    +0.004      0          0         773,604
 r11e  77ed19c      global route  2            -0.315    -0.315    +0.041      0          not run   not recorded
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
-record says how). Rows r11c to r11e give the global-route figures; r11c
-was stopped in detailed routing, and r11d and r11e were still routing
-when the table was written. Run r01 was made on the working tree before commit e166228, before the
+record says how). Rows r11c and r11e give the global-route figures and
+r11d those of the detailed route; r11c was stopped in detailed routing,
+and r11d and r11e were still running when the table was written. Run r01 was made on the working tree before commit e166228, before the
 stream counters existed, so its cell count is not comparable.
 
 Records:
