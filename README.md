@@ -127,9 +127,11 @@ checkout; run record r11, section 3) are listed below against release
 | Bench, coverage, mutants, gatesim | pass | pass (16 of 16; 99.8% / 99.2%; 100% / 90%; 24 of 24) |
 
 The fixes for the merged registers (commit 77ed19c), the dropped patches
-(7e377f4), the key-band congestion (8012eee, no overflow at global route
-in run r11d) and the hold buffers (21ee2d0) are in; run r11e carries all
-of them and had not finished when this was written. The VSS taps moved
+(7e377f4), the key-band congestion (8012eee: run r11d had no overflow at
+global route and no marker after detailed routing) and the hold buffers
+(21ee2d0, moved into the repair rounds by 8d57ce7 after it cost setup)
+are in; run r11e carries the first four and had not finished when this
+was written. The VSS taps moved
 again so that their gaps leave the VDD grid whole (647daae); no routed run
 has measured the drop since. `signoff/pending` still describes release
 1.0.
