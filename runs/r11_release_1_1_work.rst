@@ -236,7 +236,10 @@ Pictures: ``r11a_routed.png`` (``make final`` on r11a, drawn by
   (r11a: 20), with setup -0.346 ns at the BIST group flags of two wrappers,
   fed by the merged pattern register that r11e no longer has, and three
   slew misses on one FIFO macro's BIST data inputs from the same merged
-  register.
+  register. Its first sizing-only routed round took setup to -0.160 ns by
+  extraction with no slew or capacitance miss left and hold +0.038 ns,
+  neither GRT-0116 nor DRT-0352 met. Run r11e's detailed route also ended
+  with no marker; its extraction was not yet read.
 - Clock-pin slew met sign-off's 150 ps in r11a (143.5 ps at typical), but
   not the margin of about 120 ps aimed at. Mean insertion of the ``clk``
   registers was 2.482, 1.560 and 1.046 ns at slow, typical and fast (r10c:
