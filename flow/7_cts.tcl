@@ -619,6 +619,76 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # ----------------------------------------------------------------------
+# Late clocks of input-bound registers
+# ----------------------------------------------------------------------
+
+# up_ready is decided from dn0_ready and dn1_ready, whose budget (3.6 ns of
+# 7.142, counted from the registers' mean clock arrival) leaves about 3 ns
+# for ten levels of logic and a wire across the block. Its register sat
+# 0.19 to 0.36 ns ahead of the mean at the slow corner: -0.116 ns at
+# sign-off in run r11a, and the only endpoint left (-0.180 ns) in a
+# trial of the global-route rounds on run r11d's tree. What the register
+# drives had over 2.4 ns to spare there (the up_ready port, the input
+# register's gate, the outstanding counters). Each register named in
+# CTS_LATE_REGISTERS takes a chain of delay buffers at its clock pin, up to
+# CTS_LATE_OFFSET after the mean; the paths that it launches lose as much.
+set late_count 0
+if {[info exists ::env(CTS_LATE_REGISTERS)] && [llength $::env(CTS_LATE_REGISTERS)]} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set target [expr {[dict get $means slow] + $::env(CTS_LATE_OFFSET) * 1e-9}]
+    foreach pattern $::env(CTS_LATE_REGISTERS) {
+        set matched 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            set iterm [$inst findITerm CLK]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "late clock: [$inst getName] has no connected CLK pin"
+            }
+            set arrival [pin_arrival [iterm_pin $iterm] clk]
+            if {![llength $arrival]} { error "late clock: no clk arrival at [$inst getName]/CLK" }
+            set own    [dict get $arrival slow]
+            set stages [expr {round(($target - $own) / ($::env(CTS_DELAY_STEP) * 1e-9))}]
+            puts [format "late clock %s: %.3f ns, mean %.3f ns, %d stages" [$inst getName] \
+                      [expr {$own * 1e9}] [expr {[dict get $means slow] * 1e9}] $stages]
+            incr matched
+            if {$stages < 1} continue
+            lassign [$inst getLocation] x y
+            set input [$iterm getNet]
+            $iterm disconnect
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set name clock_late_$late_count
+                set buffer [odb::dbInst_create $block $delay_cell $name]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set output [odb::dbNet_create $block ${name}_net]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm X] connect $output
+                set input $output
+                incr late_count
+            }
+            $iterm connect $input
+        }
+        if {!$matched} { error "late clock: no register matches $pattern" }
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    # measuring brings the arrivals up to date
+    lassign [::clock_arrival::measure clk] name pins means
+    foreach pattern $::env(CTS_LATE_REGISTERS) {
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            set arrival [pin_arrival [iterm_pin [$inst findITerm CLK]] clk]
+            if {![llength $arrival]} { error "late clock: no clk arrival at [$inst getName]/CLK after the chain" }
+            puts [format "late clock %s: %.3f ns after the chain, mean %.3f ns" [$inst getName] \
+                      [expr {[dict get $arrival slow] * 1e9}] [expr {[dict get $means slow] * 1e9}]]
+        }
+    }
+}
+puts "late clocks: $late_count buffers added"
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 

@@ -28,6 +28,11 @@ export MACRO_CLOCK_EARLY    = 0.75
 export MACRO_CLOCK_SEGMENT  = 300
 export MACRO_CLOCK_BUF      = sg13g2_buf_8
 
+# registers whose clock pin is delayed after the tree (7_cts.tcl, section
+# on late clocks), and how far after the registers' mean at the slow corner
+export CTS_LATE_REGISTERS   = up_ready?_DFF_*
+export CTS_LATE_OFFSET      = 0.35
+
 export SETUP_MARGIN         = 0.05
 export HOLD_MARGIN          = 0.04
 
