@@ -39,8 +39,52 @@ proc electrical_count {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# A macro output cannot be sized. Its loads move to a buffer placed
+# beside the pin, in the band that the pin faces. In run r12b the key
+# macro output u_key_store.g_bank[0].upper.u_macro/A_DOUT[58] drove the
+# D pin of bank_key[122], 217 um east of it, and reached 67.97 fF against
+# the macro's limit of 64 at the slow corner; global route had estimated
+# it inside the 20% margin.
+proc buffer_macro_output {iterm} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(MACRO_OUTPUT_BUF)]
+    if {$master eq "NULL"} { error "buffer_macro_output: no cell $::env(MACRO_OUTPUT_BUF)" }
+    set net  [$iterm getNet]
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    set box  [$inst getBBox]
+    lassign [$iterm getAvgXY] ok x y
+    set offset [um 6]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $offset - [$master getHeight]}]
+    } else {
+        set y [expr {[$box yMax] + $offset}]
+    }
+    set name   macro_output_$::macro_output_count
+    incr ::macro_output_count
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst && [[$load getMTerm] getName] eq $pin} continue
+        if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength [$net getBTerms]]} { error "buffer_macro_output: [$net getName] reaches a port" }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    puts "buffer_macro_output: [$inst getName]/$pin, [llength $loads] loads moved to $name"
+}
+set ::macro_output_count 0
+
 # The driver of each net that misses a slew or capacitance limit takes the
-# next stronger cell of its family (sg13g2_buf_1 to _2, and so on).
+# next stronger cell of its family (sg13g2_buf_1 to _2, and so on); a
+# macro output takes a buffer (buffer_macro_output).
 proc size_drivers {} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -64,8 +108,13 @@ proc size_drivers {} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
-        if {[$inst getName] in $done} continue
-        lappend done [$inst getName]
+        if {"[$inst getName]/[[$driver getMTerm] getName]" in $done} continue
+        lappend done "[$inst getName]/[[$driver getMTerm] getName]"
+        if {[[$inst getMaster] isBlock]} {
+            buffer_macro_output $driver
+            incr sized
+            continue
+        }
         if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] match family drive]} continue
         foreach stronger {2 4 8 16} {
             if {$stronger <= $drive} continue
@@ -76,7 +125,7 @@ proc size_drivers {} {
             break
         }
     }
-    puts "size_drivers: $sized drivers sized up"
+    puts "size_drivers: $sized drivers sized up or buffered"
 }
 
 set route_args [list -droute_end_iter $::env(DRT_END_ITER) -verbose 1]

@@ -38,6 +38,8 @@ export HOLD_MARGIN          = 0.04
 
 # rounds of sizing, hold repair, routing and extraction on the routed block
 export ECO_ROUNDS           = 2
+# buffer beside a macro output pin over its capacitance limit, routed stage
+export MACRO_OUTPUT_BUF     = sg13g2_buf_4
 
 # ----------------------------------------------------------------------
 # Routing
