@@ -113,6 +113,7 @@ signoff: gds
 	@status=0; \
 	signoff run signoff/hrc_cipher.toml -j 8 || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) congestion || status=1; \
 	$(MAKE) dft-checks SCAN_NETLIST=$(FLOW)/final.odb BIST_NETLIST=$(FLOW)/final.odb \
 	    XCHECK_NETLIST=$(FLOW)/final.odb || status=1; \
 	$(MAKE) ir-em POWER_DB=$(FLOW)/final.odb || status=1; \

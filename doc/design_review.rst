@@ -316,6 +316,23 @@ form. Each is open.
        the macro models fail any access next to an ``A_BIST_EN`` change
        or in test mode. ``test=bist``. The bist-mode timing of a layout
        with the change is not yet run.
+   * - D7
+     - The engine cannot be kept 100 um from the west column. Its round
+       logic reads key bits from the key bands, and the placer pulled 64
+       to 95 of about 465 engine flops into the bands whatever the
+       placement constraints (runs r02 to r11a). The congestion that the
+       clearance guarded against stood at the key bands' mouths: 3 gcells
+       over capacity in key band A in run r10c, 43 in the bands of run
+       r11a, where the detailed route left Metal4 shorts.
+     - medium
+     - Soft blockages over the last 200 um of each key band's mouth at
+       placement. The specification (section 7.1) states the rule as
+       what the routing needs: the strip beside each column free of
+       cells, and no gcell over capacity in the strips or bands on the
+       router's congestion map. Engine cells may stand in the bands.
+     - ``make congestion`` (fails on the map of run r11a, 43 of 13,248
+       gcells over; passes on the release 1.1 build, runs r12b and
+       r12c, none over) and the floorplan check's strip items.
 
 2. Checked and found sound
 ==========================
@@ -347,11 +364,19 @@ bench check, 16 of 16 items), coverage reaches 99.8% of lines and 99.2%
 of branches, and 30 of 30 and 18 of 20 mutants are caught. The two
 survivors are the inverted reset term of one capture clock-gate enable,
 which only a scan shift can observe, and a key expander busy flag stuck
-at 0. The sequential equivalence of D5 compares the wrappers as they were
+at 0. On the release 1.1 build (runs r12b and r12c) 29 of 30 and 18 of
+20 are caught, the third survivor being the missing reset of the fuse
+constant words, which no port shows because key loading waits until all
+four words are captured. The sequential equivalence of D5 compares the
+wrappers as they were
 before D6 and no longer applies to them. Run r11a timed the bist mode of
 a layout with the change, but synthesis had merged the ten wrappers'
 equal BIST port registers into one flop each (the rtl check failed on
 them), so the registers stood at the controller rather than in the
 wrappers; no BIST path was among its setup misses. Synthesis keeps them
-apart from commit 77ed19c on, and D6 stays open until a layout with them
-apart has been timed.
+apart from commit 77ed19c on. Runs r12b and r12c (release 1.1) timed the
+bist mode of a layout with them apart: setup +0.171 ns and hold
++0.040 ns at the worst corners, the same as the func mode, and the
+worst setup path of the bist mode at the slow corner is a round-unit
+path, not a BIST one (sign-off slack check, runs r12b and r12c). D6 is
+closed by them.

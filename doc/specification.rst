@@ -281,9 +281,27 @@ North, west of the keep-out     register file and register-port pins, fuse loade
 South                           BIST controller and test pins
 =============================== ===========================================================
 
-The engine is kept at least 100 um from the macro columns, because its
-XOR logic congests Metal2 to Metal4 and the columns block those layers.
-Each round unit is at most 300 um across.
+The strip of 100 um beside the inner edge of each macro column is kept
+free of cells, because the columns block Metal2 to Metal4 and the wires
+that leave the bands turn north and south there. The engine's cells may
+stand in the key bands, toward the key bits that their round logic
+reads. What the routing needs, and what the layout is held to, is the
+router's congestion map at global route: no gcell over its capacity in
+the strip beside either column or in any band of a column (``make
+congestion``). Each round unit is at most 300 um across.
+
+This rule replaces an earlier one, which kept the engine at least 100 um
+from the columns. Placement regions, a move-and-hold of the engine
+flops, an empty area behind the columns' outer macros and a denser
+placement all failed to keep the engine out of the key bands (run
+records r07 to r09), and the congestion that the earlier rule guarded
+against was found at the key bands' mouths (3 gcells over capacity in
+key band A in run r10c, 43 in the bands of run r11a). Soft blockages over
+the last 200 um of each key band's mouth removed it: in the map of the
+release 1.1 build (runs r12b and r12c, which share their global route),
+none of the 13,248 gcells of the strips and bands is over capacity, with
+71 of 469 engine flops inside the west column's bands and none in either
+strip.
 
 7.2 Macro clocks and hold
 -------------------------

@@ -204,8 +204,10 @@ def check_macros(block, findings, core, keepout, um):
     west = check_column(findings, macros, setting("WEST_COLUMN").split(), "west", core[0], um)
     east = check_column(findings, macros, setting("EAST_COLUMN").split(), "east", core[2], um,
                         keepout[1] if keepout else None)
-    # no cell in the strip beside each column, and no engine flop within it
-    # or inside the column
+    # no cell in the strip beside each column, and no engine flop in it.
+    # Engine cells may stand in the bands: the specification (section 7.1)
+    # holds the bands and strips to the router's congestion map instead
+    # (make congestion).
     clearance = float(setting("ENGINE_CLEARANCE")) * um
     halo = float(setting("MACRO_HALO")) * um
     for side, placed, sign in (("west", west, 1), ("east", east, -1)):
@@ -216,19 +218,19 @@ def check_macros(block, findings, core, keepout, um):
         if sign > 0:
             inner = max(b[2] for b in boxes)
             strip = (inner + halo, low, inner + clearance, high)
-            zone = (min(b[0] for b in boxes), low, inner + clearance, high)
+            zone = (inner, low, inner + clearance, high)
         else:
             inner = min(b[0] for b in boxes)
             strip = (inner - clearance, low, inner - halo, high)
-            zone = (inner - clearance, low, max(b[2] for b in boxes), high)
+            zone = (inner - clearance, low, inner, high)
         cells = [i for i in block.getInsts() if not i.getMaster().isBlock() and i.isPlaced()]
         crowd = [i for i in cells if min(overlap(corners(i.getBBox()), strip)) > 0]
         findings.check(f"{side} column clearance strip", not crowd,
                        f"{len(crowd)} cells in the strip" if crowd else f"{(clearance - halo) / um:.0f} um free")
         engine = [i for i in cells if fnmatch.fnmatchcase(i.getName(), setting("ENGINE_FLOPS"))]
         close = [i for i in engine if min(overlap(corners(i.getBBox()), zone)) > 0]
-        findings.check(f"engine clear of the {side} column", engine and not close,
-                       f"{len(close)} of {len(engine)} engine flops within {clearance / um:.0f} um or inside the column")
+        findings.check(f"engine clear of the {side} strip", engine and not close,
+                       f"{len(close)} of {len(engine)} engine flops within {clearance / um:.0f} um of the column")
     bands = {"west": [], "east": []}
     for side, placed in (("west", west), ("east", east)):
         for south, north in zip(placed[0::2], placed[1::2]):

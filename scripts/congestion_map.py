@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------
 # congestion_map.py     picture and strip figures of the router's congestion
 # ----------------------------------------------------------------------
-# Usage: congestion_map.py FOLDER [--strip UM]
+# Usage: congestion_map.py FOLDER [--strip UM] [--rule]
 #
 # Reads routing.csv (the global router's heat map: each gcell's usage
 # against its capacity in percent, worst layer) and macros.txt, both
@@ -11,7 +11,10 @@
 # for the strip of the given width along the inner edge of each macro
 # column, the worst and 95th-percentile usage. It fails on a missing or
 # empty input. Each band between two macros of a column and each gcell
-# over 100% are listed as well.
+# over 100% are listed as well. With --rule it also holds the map to the
+# routing rule of the specification (section 7.1): no gcell over 100% in
+# the strip beside either column or in any band of a column; it prints
+# PASS or FAIL and exits 1 on a gcell over.
 
 import argparse
 import sys
@@ -32,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--strip", type=float, default=100.0)
+    parser.add_argument("--rule", action="store_true")
     args = parser.parse_args()
     folder = Path(args.folder)
     for name in ("routing.csv", "macros.txt"):
@@ -58,6 +62,8 @@ def main():
     report = [f"gcells {len(cells)}, over 100%: {int((cells[:, 4] > 100).sum())}, "
               f"worst {cells[:, 4].max():.1f}%"]
     centre_x = (die[0] + die[2]) / 2
+    ruled_over = 0
+    ruled_cells = 0
     for key, boxes in sorted(columns.items()):
         x0 = min(b[0] for b in boxes)
         x1 = max(b[2] for b in boxes)
@@ -72,6 +78,8 @@ def main():
             fail(f"no gcell in the strip {s0:.0f} to {s1:.0f} um")
         values = np.sort(cells[mask, 4])
         side = "west" if key == west else "east"
+        ruled_over += int((values > 100).sum())
+        ruled_cells += int(mask.sum())
         report.append(f"{side} column strip x {s0:.0f} to {s1:.0f} um, y {y0:.0f} to {y1:.0f} um: "
                       f"{mask.sum()} gcells, worst {values[-1]:.1f}%, "
                       f"95th percentile {values[int(0.95 * (len(values) - 1))]:.1f}%, "
@@ -87,12 +95,18 @@ def main():
             if not band.any():
                 fail(f"no gcell in the band y {b0:.0f} to {b1:.0f} um")
             values = cells[band, 4]
+            ruled_over += int((values > 100).sum())
+            ruled_cells += int(band.sum())
             report.append(f"{side} column band y {b0:.0f} to {b1:.0f} um: {band.sum()} gcells, "
                           f"worst {values.max():.1f}%, over 100%: {int((values > 100).sum())}")
 
     over = cells[cells[:, 4] > 100]
     for x0, y0, x1, y1, value in over[np.argsort(-over[:, 4])][:20]:
         report.append(f"over 100%: x {x0:.0f} to {x1:.0f} um, y {y0:.0f} to {y1:.0f} um, {value:.1f}%")
+    if args.rule:
+        verdict = "PASS" if ruled_over == 0 else "FAIL"
+        report.append(f"{verdict}  routing rule: {ruled_over} of {ruled_cells} gcells in the strips and bands "
+                      f"over 100%")
     (folder / "congestion.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
 
@@ -102,6 +116,8 @@ def main():
             canvas.paint(x0, y0, x1, y1, value)
     canvas.render(folder / "congestion.png", 100.0,
                   "global route: gcell usage, worst layer", "0 to 100% (magenta over)", None)
+    if args.rule and ruled_over:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
