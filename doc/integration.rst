@@ -14,9 +14,9 @@ core clock ``clk`` runs at 140 MHz, and the register port has its own
 clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
 modes: functional (``func``), scan shift (``shift``, both clocks at
 20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
-level of 45,806 cells after synthesis (48,119 placed in the final
-database of run r10c, release 1.0) and ten SRAM macros, on a rectangular outline of
-2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
+level of 46,819 cells after synthesis (49,998 placed in the final
+database of run r12c, release 1.1) and ten SRAM macros, on a rectangular
+outline of 2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
 the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
 and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
 TopMetal2. The ports, registers and cycle rules are given in *Ochre-HRC
@@ -89,24 +89,28 @@ arrival. The ten macro clock pins are clocked ahead of the registers
 on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
 not counted in the mean.
 
-The insertion delays of run r10c are listed below, from the final
-database after the routed repair, extracted with the kit's rules. The
-slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
-the fast corner 1.32 V and -40 C (-55 C for the macros). The minimum and
-maximum come from the flow, which reports the slow and fast corners; the
-typical mean comes from the sign-off run.
+The insertion delays of run r12c (release 1.1) are listed below, from
+the final database after the routed repair, extracted with the kit's
+rules. The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and
+25 C, and the fast corner 1.32 V and -40 C (-55 C for the macros). The
+minimum and maximum come from the flow, which reports the slow and fast
+corners; the typical mean comes from the sign-off run. ``up_ready`` is
+clocked 0.24 ns after the mean at the slow corner on purpose (its input
+path from ``dn0_ready`` and ``dn1_ready``; *Run r12: release 1.1
+build*, section 2), and it is the maximum below. Release 1.0
+(run r10c) had a mean of 2.411, 1.503 and 0.993 ns for ``clk``.
 
 =========== ======== ========= =========== ========== ========== ======
 Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
 =========== ======== ========= =========== ========== ========== ======
-``clk``     slow     4,698     2.411       1.923      2.886      r10c
-``clk``     typical  4,698     1.503       not        not        r10c
+``clk``     slow     4,913     2.582       2.450      2.821      r12c
+``clk``     typical  4,913     TYP_CLK     not        not        r12c
                                            reported   reported
-``clk``     fast     4,698     0.993       0.798      1.248      r10c
-``reg_clk`` slow     88        0.548       0.542      0.554      r10c
-``reg_clk`` typical  88        0.348       not        not        r10c
+``clk``     fast     4,913     1.099       1.025      1.187      r12c
+``reg_clk`` slow     88        0.568       0.563      0.575      r12c
+``reg_clk`` typical  88        TYP_REG     not        not        r12c
                                            reported   reported
-``reg_clk`` fast     88        0.230       0.224      0.236      r10c
+``reg_clk`` fast     88        0.237       0.233      0.242      r12c
 =========== ======== ========= =========== ========== ========== ======
 
 4. Resets
@@ -194,20 +198,20 @@ state.
 5.3 Scan chains
 ---------------
 
-Every flop is a scan flop. The chains of run r05 are listed below. They
-are stitched by placement, so their order is that of the final run and
-their lengths follow its netlist.
+Every flop is a scan flop. The chains of run r12c (release 1.1) are
+listed below. They are stitched by placement, so their order is that of
+the final run and their lengths follow its netlist.
 
 ======== =========== =============== ================ ===================
-Chain    Clock       Input           Output           Flops (run r05)
+Chain    Clock       Input           Output           Flops (run r12c)
 ======== =========== =============== ================ ===================
 0        ``reg_clk`` ``scan_in[0]``  ``scan_out[0]``  88
-1 to 6   ``clk``     ``scan_in[n]``  ``scan_out[n]``  671 each
-7        ``clk``     ``scan_in[7]``  ``scan_out[7]``  672
-Total                                                 4,786
+1        ``clk``     ``scan_in[1]``  ``scan_out[1]``  701
+2 to 7   ``clk``     ``scan_in[n]``  ``scan_out[n]``  702 each
+Total                                                 5,001
 ======== =========== =============== ================ ===================
 
-Shift runs with both clocks at 20 MHz, and the longest chain takes 672
+Shift runs with both clocks at 20 MHz, and the longest chain takes 702
 shift clocks.
 
 5.4 Memory BIST
@@ -320,10 +324,11 @@ edge through the pin, 2 um wider than the pin on each side, holds
 TopMetal2 of the other rail.
 
 The pins, the gaps and the feed points below were written by the
-power-grid stage of the present flow on the floorplan of run r11a. No
-block has been routed with them yet, so their static drop is not
-measured. The feed point is where a tap joins its strap, and the stage
-writes it to its report of source points for the IR analysis.
+power-grid stage of the present flow and are those of run r12c
+(release 1.1), whose static drop at the bounding load is 1.535% on VDD
+and 1.170% on VSS (limit 1.6%). The feed point is where a tap joins its
+strap, and the stage writes it to its report of source points for the IR
+analysis.
 
 ======= ====== ===================== ===================== ===================== ======================
 Rail    Edge   Pin x (um)            Pin y (um)            VDD strap gap x (um)  Feed point x, y (um)
@@ -347,22 +352,22 @@ floorplan check.
 
 The peak load is 1.25 times the higher of the full-rate workload and a
 concurrent BIST of all ten macros, and the BIST sets it. The peak load
-and the grid's results at that load in run r10c are listed below. The
+and the grid's results at that load in run r12c are listed below. The
 flow does not report the current of each tap.
 
 =================================== ======================================== ======
 Figure                              Value                                    Run
 =================================== ======================================== ======
-Peak load, typical corner, estimate 169.4 mW, 141.2 mA a rail                r10c
-Static IR drop at peak load         15.69 mV VDD, 15.53 mV VSS               r10c
-Current density at peak load        0.42 of 70% of the LEF limit             r10c
+Peak load, typical corner, estimate 179.3 mW, 149.4 mA a rail                r12c
+Static IR drop at peak load         20.84 mV VDD, 16.20 mV VSS               r12c
+Current density at peak load        0.62 of 70% of the LEF limit             r12c
 =================================== ======================================== ======
 
 The limit of 2% of the supply (24 mV) on each rail is the block's own
 share of the IR budget, measured from the taps. The drop of the chip grid
 from its supply to the taps adds to it, so the chip must budget its own
-grid for the sum, and the 8.3 mV (VDD) and 8.5 mV (VSS) left below the
-limit in run r10c stay with the block.
+grid for the sum, and the 3.2 mV (VDD) and 7.8 mV (VSS) left below the
+limit in run r12c stay with the block.
 
 8. Keep-out
 ===========
@@ -394,33 +399,41 @@ the 2.6 ns budgets of section 6.
 9. Sign-off figures
 ===================
 
-The block is not signed off. The table below holds the figures of the
-sign-off of run r10c, release 1.0 (``make signoff`` on a clean checkout
-of commit 0d3123d); the worst of the three modes is given at each corner.
+The sign-off command passes the block: ``signoff run --release`` on the
+build of run r12c read SIGNOFF PASS with every check passing. The block
+is not yet signed off as a whole, because the project's floorplan check
+fails its own bound on utilization after repair (0.502 against 0.49),
+which is no limit of this datasheet. The table below holds the figures
+of the sign-off of run r12c, release 1.1 (``make signoff`` on commit
+be968ad, run record r12); the worst of the three modes is given at each
+corner.
 
 ================================== =========== ======================================== ======
 Figure                             Limit       Value                                    Run
 ================================== =========== ======================================== ======
-Setup slack, slow corner           >= 0        -0.620 ns, 4 endpoints (fails)           r10c
-Setup slack, typical corner        >= 0        +1.271 ns                                r10c
-Setup slack, fast corner           >= 0        +1.972 ns                                r10c
-Hold slack, slow corner            >= 0        +0.107 ns                                r10c
-Hold slack, typical corner         >= 0        +0.071 ns                                r10c
-Hold slack, fast corner            >= 0        +0.016 ns                                r10c
-Port skew                          <= 0.5 ns   0.42 ns                                  r10c
-Clock skew, ``clk``, slow corner   none        0.96 ns, routed                          r10c
-Clock-pin slew, typical corner     <= 150 ps   152.3 ps on 1 register (fails)           r10c
-Slew and capacitance, slow corner  Liberty     13 slew and 1 capacitance pins over      r10c
-                                               (fails)
-Power, bounding load               none        146.4 mW (workload and each macro's      r10c
+Setup slack, slow corner           >= 0        +0.171 ns                                r12c
+Setup slack, typical corner        >= 0        +1.386 ns                                r12c
+Setup slack, fast corner           >= 0        +2.049 ns                                r12c
+Hold slack, slow corner            >= 0        +0.119 ns                                r12c
+Hold slack, typical corner         >= 0        +0.065 ns                                r12c
+Hold slack, fast corner            >= 0        +0.040 ns                                r12c
+Port skew                          <= 0.5 ns   0.239 ns                                 r12c
+Clock skew, ``clk``, slow corner   none        0.371 ns, routed                         r12c
+Clock-pin slew, typical corner     <= 150 ps   63.8 ps                                  r12c
+Slew, capacitance and fanout       Liberty     0 pins over at every corner              r12c
+Power, bounding load               none        154.0 mW (workload and each macro's      r12c
                                                BIST draw)
-Static IR drop, bounding load      <= 1.6%     1.21% (14.5 mV)                          r10c
-Static IR drop, peak load          <= 24 mV    15.69 mV VDD, 15.53 mV VSS               r10c
-DRC                                clean       clean                                    r10c
-LVS                                clean       clean                                    r10c
-Verdict                            SIGNOFF     not signed off                           r10c
+Static IR drop, bounding load      <= 1.6%     1.535% VDD (18.4 mV), 1.170% VSS         r12c
+Static IR drop, peak load          <= 24 mV    20.84 mV VDD, 16.20 mV VSS               r12c
+DRC                                clean       clean                                    r12c
+LVS                                clean       clean                                    r12c
+Verdict                            SIGNOFF     PASS, release run                        r12c
                                    PASS
 ================================== =========== ======================================== ======
+
+Release 1.0 (run r10c, commit 0d3123d) was not signed off: setup missed
+by 0.620 ns at the slow corner, one clock pin reached 152.3 ps of slew at
+typical, and 13 slew and 1 capacitance pins were over at the slow corner.
 
 10. Hand-off views
 ==================

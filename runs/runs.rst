@@ -49,12 +49,19 @@ r11b  68bb4af*     GDS           2            -0.260    -1.764    +0.042      74
 r11c  d7803a6*     global route  2            -0.219    -1.255    +0.040      110        not run   not recorded
 r11d  8012eee*     routed        2            -0.346    -0.839    +0.004      0          0         773,604
 r11e  77ed19c      global route  2            -0.315    -0.315    +0.041      0          not run   not recorded
+r12a  bb6e516      global route  2            +0.095    0.000     +0.041      0          not run   not recorded
+r12b  9f82c54      GDS           2            +0.171    0.000     +0.037      0          0         796,558
+r12c  be968ad*     GDS, release  2            +0.171    0.000     +0.040      0          0         796,589
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
 record says how). Rows r11c and r11e give the global-route figures and
 r11d those of the detailed route; r11c was stopped in detailed routing,
-and r11d and r11e were still running when the table was written. Run r01 was made on the working tree before commit e166228, before the
+and r11d and r11e stopped before their sign-off. Row r12a gives the
+flow's global-route figures (stopped in detailed routing); rows r12b and
+r12c give sign-off's setup and hold. Run r12c is r12b's checkout moved to
+commit be968ad, which changed only the routed stage; ``make signoff``
+rebuilt that stage and everything after it (run record r12). Run r01 was made on the working tree before commit e166228, before the
 stream counters existed, so its cell count is not comparable.
 
 Records:
@@ -66,10 +73,11 @@ Records:
 - r07 to r09: *Run r07: routing kept off the macros, to GDS*
 - r10: *Run r10: flow estimates and views aligned with sign-off*
 - r11: *Run r11: runs toward release 1.1*
+- r12: *Run r12: release 1.1 build*
 
-The file ``signoff.csv`` holds the main figures of run r10c as the
-sign-off command writes them (``signoff run ... --record``), against
-which its record check compares later runs.
+The file ``signoff.csv`` holds the main figures of run r12c, the release
+1.1 build, as the sign-off command writes them (``signoff run ...
+--record``), against which its record check compares later runs.
 
 Runs r10a to r10c ran ``make signoff`` from clean checkouts on the RTL of
 commit 3fa684b; their rows give the flow's final figures, and the overflow
