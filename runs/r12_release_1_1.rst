@@ -45,13 +45,13 @@ this record was written, so the claim that r12c equals a build from
 nothing rests on the stages up to global route and on the flow's
 repeatability.
 
-===== ======== ======== ========== ========== ========= ========= ======== =========
-Run   GRT WNS  GRT hold Overflow   DRT marks  Final WNS Final hold Electr.  Cell area
-===== ======== ======== ========== ========== ========= ========= ======== =========
-r12a  +0.095   +0.041   0          stopped    not run   not run   not run  not run
-r12b  +0.101   +0.042   0          0          +0.171    +0.037    1 cap.   796,558
-r12c  (r12b's) (r12b's) (r12b's)   (r12b's)   +0.171  +0.040 0  796,589
-===== ======== ======== ========== ========== ========= ========= ======== =========
+==== ======== ======== ======== ========= ========= ========== ======= =========
+Run  GRT WNS  GRT hold Overflow DRT marks Final WNS Final hold Electr. Cell area
+==== ======== ======== ======== ========= ========= ========== ======= =========
+r12a +0.095   +0.041   0        stopped   not run   not run    not run not run
+r12b +0.101   +0.042   0        0         +0.171    +0.037     1 cap.  796,558
+r12c (r12b's) (r12b's) (r12b's) (r12b's)  +0.171    +0.040     0       796,589
+==== ======== ======== ======== ========= ========= ========== ======= =========
 
 Global-route figures are the flow's after its repair rounds, the final
 ones sign-off's worst setup at the slow corner and worst hold over all
@@ -117,8 +117,10 @@ netlist, IR and current density at peak (VDD 20.84 mV, VSS 16.20 mV
 against 24 mV; 0.62 of 70% of the LEF limit) and TM2.bR (0 violations)
 pass. The floorplan check fails utilization after repair (0.502 against
 0.49, section 6), and keeps utilization at floorplan and the engine
-clearance of its time open. Then ``signoff run signoff/hrc_cipher.toml --record`` on the same
-build read SIGNOFF PASS (28 passed, record written, lock N/A in the run
+clearance of its time open.
+
+Then ``signoff run signoff/hrc_cipher.toml --record`` on the same build
+read SIGNOFF PASS (28 passed, record written, lock N/A in the run
 folder) and wrote ``runs/signoff.csv``, committed as 14a5398. At that
 commit, from the repository with the lock beside it and its build folder
 linked to r12c's, ``signoff run signoff/hrc_cipher.toml --release`` read:
