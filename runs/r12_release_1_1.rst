@@ -27,8 +27,8 @@ r12c  be968ad    r12b's checkout moved to be968ad, which changes only the
                  stage, the GDS and every check, and reused stages 1 to 9,
                  whose inputs are the same files
 r12d  be968ad    ``make signoff`` on a clean checkout, to confirm that a
-                 build from nothing gives r12c's database; still running
-                 when this record was written (section 1)
+                 build from nothing gives r12c's database; its sign-off
+                 was still running when this record was written
 ===== ========== ================================================================
 
 The flow runs at a pinned thread count (4, and 8 for the router), and
@@ -38,12 +38,14 @@ chain, 2.928 ns after), and its global route the same rounds to the
 picosecond. r12c's routed stage started from r12b's detailed route with
 the same first round (setup -0.017 ns, hold -0.002 ns, one capacitance
 miss) before the change took effect. Run r12d, a clean checkout of
-be968ad, gave the same synthesized netlist and the same reports of scan
-stitching, the tree stage and global route, byte for byte, as r12b and
-r12c; its detailed route, routed stage and sign-off had not finished when
-this record was written, so the claim that r12c equals a build from
-nothing rests on the stages up to global route and on the flow's
-repeatability.
+be968ad, gave the same synthesized netlist, the same reports where they
+were compared (scan chains, tree stage, global route, routed stage,
+antenna stage) and the same final netlist and DEF, byte for byte, as
+r12c; its
+parasitics differ only in the date line, and its GDS only in the time
+stamps of the library and its structures. The build of r12c therefore
+equals a build from nothing. r12d's own sign-off was still running when
+this record was written.
 
 ==== ======== ======== ======== ========= ========= ========== ======= =========
 Run  GRT WNS  GRT hold Overflow DRT marks Final WNS Final hold Electr. Cell area

@@ -52,6 +52,7 @@ r11e  77ed19c      global route  2            -0.315    -0.315    +0.041      0 
 r12a  bb6e516      global route  2            +0.095    0.000     +0.041      0          not run   not recorded
 r12b  9f82c54      GDS           2            +0.171    0.000     +0.037      0          0         796,558
 r12c  be968ad*     GDS, release  2            +0.171    0.000     +0.040      0          0         796,589
+r12d  be968ad      GDS           2            +0.171    0.000     +0.040      0          0         796,589
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -61,7 +62,10 @@ and r11d and r11e stopped before their sign-off. Row r12a gives the
 flow's global-route figures (stopped in detailed routing); rows r12b and
 r12c give sign-off's setup and hold. Run r12c is r12b's checkout moved to
 commit be968ad, which changed only the routed stage; ``make signoff``
-rebuilt that stage and everything after it (run record r12). Run r01 was made on the working tree before commit e166228, before the
+rebuilt that stage and everything after it. Run r12d, a clean checkout
+of be968ad, produced r12c's layout exactly; its row repeats the flow's
+figures, and its sign-off had not ended when the table was written (run
+record r12). Run r01 was made on the working tree before commit e166228, before the
 stream counters existed, so its cell count is not comparable.
 
 Records:

@@ -27,12 +27,11 @@ the floorplan check, which fails utilization after repair (0.502 against
 the project's own bound of 0.49) and keeps utilization at floorplan
 pending (0.466 against 0.46). The block counts as signed off only when
 `make signoff` from a clean checkout gives SIGNOFF PASS and those scripts
-pass, and two things stand in the way: that floorplan check, and the
-build itself, since run r12c reused the stages of run r12b (a clean
-checkout of 9f82c54 whose stage inputs up to detailed routing are the
-same files). A clean checkout of be968ad (run r12d) gave the same
-netlist and the same reports through global route, and its later stages
-were still running when this was written (run record r12).
+pass, so the floorplan check keeps it from being signed off. Run r12c
+reused the stages of run r12b (a clean checkout of 9f82c54 whose stage
+inputs up to detailed routing are the same files); a clean checkout of
+be968ad (run r12d) gave the same netlist, DEF, GDS and parasitics as
+r12c, their time stamps aside (run record r12).
 
 ## Targets and measured results
 
@@ -40,7 +39,8 @@ Each figure names the run and commit that produced it; runs are described in
 `runs/runs.rst`. Run r12c is `make signoff` on commit be968ad: the
 checkout of run r12b (a clean checkout of 9f82c54) moved to be968ad, which
 changes only the routed stage, so that make rebuilt the routed stage, the
-GDS and every check on r12b's earlier stages (run record r12).
+GDS and every check on r12b's earlier stages. The clean build of be968ad,
+run r12d, produced the same layout (run record r12).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
