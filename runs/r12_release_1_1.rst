@@ -27,8 +27,7 @@ r12c  be968ad    r12b's checkout moved to be968ad, which changes only the
                  stage, the GDS and every check, and reused stages 1 to 9,
                  whose inputs are the same files
 r12d  be968ad    ``make signoff`` on a clean checkout, to confirm that a
-                 build from nothing gives r12c's database; its sign-off
-                 was still running when this record was written
+                 build from nothing gives r12c's database
 ===== ========== ================================================================
 
 The flow runs at a pinned thread count (4, and 8 for the router), and
@@ -44,8 +43,11 @@ antenna stage) and the same final netlist and DEF, byte for byte, as
 r12c; its
 parasitics differ only in the date line, and its GDS only in the time
 stamps of the library and its structures. The build of r12c therefore
-equals a build from nothing. r12d's own sign-off was still running when
-this record was written.
+equals a build from nothing. r12d's sign-off run read the same as r12c's
+(28 passed, the record failing against release 1.0's figures, and the
+same figures line), and its floorplan check failed utilization after
+repair at 0.502 as well; its other own checks had not ended when this
+record was written.
 
 ==== ======== ======== ======== ========= ========= ========== ======= =========
 Run  GRT WNS  GRT hold Overflow DRT marks Final WNS Final hold Electr. Cell area

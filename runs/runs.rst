@@ -63,9 +63,8 @@ flow's global-route figures (stopped in detailed routing); rows r12b and
 r12c give sign-off's setup and hold. Run r12c is r12b's checkout moved to
 commit be968ad, which changed only the routed stage; ``make signoff``
 rebuilt that stage and everything after it. Run r12d, a clean checkout
-of be968ad, produced r12c's layout exactly; its row repeats the flow's
-figures, and its sign-off had not ended when the table was written (run
-record r12). Run r01 was made on the working tree before commit e166228, before the
+of be968ad, produced r12c's layout exactly, and its sign-off run gave
+r12c's figures (run record r12). Run r01 was made on the working tree before commit e166228, before the
 stream counters existed, so its cell count is not comparable.
 
 Records:

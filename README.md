@@ -31,7 +31,8 @@ pass, so the floorplan check keeps it from being signed off. Run r12c
 reused the stages of run r12b (a clean checkout of 9f82c54 whose stage
 inputs up to detailed routing are the same files); a clean checkout of
 be968ad (run r12d) gave the same netlist, DEF, GDS and parasitics as
-r12c, their time stamps aside (run record r12).
+r12c, their time stamps aside, and the same sign-off figures (run record
+r12).
 
 ## Targets and measured results
 
