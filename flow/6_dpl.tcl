@@ -14,6 +14,7 @@ set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
 # Legalization and repair
 # ----------------------------------------------------------------------
 
+share_tie_cells [list [lindex $::env(TIE_HIGH) 0] [lindex $::env(TIE_LOW) 0]] $::env(TIE_FANOUT) $::env(TIE_SPAN)
 detailed_placement
 estimate_parasitics -placement
 

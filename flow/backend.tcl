@@ -96,6 +96,90 @@ proc split_pins {pins limit} {
     return [concat [split_pins [lrange $sorted 0 $half-1] $limit] [split_pins [lrange $sorted $half end] $limit]]
 }
 
+# Halves a set of pins at the median of its wider extent until each part
+# is within the count and the span, um.
+proc split_pins_within {pins limit span} {
+    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $limit && max($span_x, $span_y) <= [um $span]} { return [list $pins] }
+    if {[llength $pins] == 1} { return [list $pins] }
+    set index  [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -command [list apply {{index a b} {
+        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+    }} $index] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins_within [lrange $sorted 0 $half-1] $limit $span] \
+                   [split_pins_within [lrange $sorted $half end] $limit $span]]
+}
+
+# ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# Synthesis gives every constant pin a tie cell of its own (1,678 tiehi
+# cells, one per flop without a reset, in run r12c). Once the loads are
+# placed, the loads of each tie type are grouped by place, up to the
+# kit's fanout limit and within a span, and each group shares one tie
+# cell at its centre. Ties on a port net keep their net.
+proc share_tie_cells {cells limit span} {
+    set block [ord::get_db_block]
+    set boxes [macro_boxes]
+    foreach cell $cells {
+        set master [[ord::get_db] findMaster $cell]
+        set ties  {}
+        set loads {}
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] ne $master} continue
+            set net "NULL"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+            }
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            lappend ties $inst
+            lappend loads {*}[sink_iterms $net]
+        }
+        set before [llength $ties]
+        if {!$before} continue
+        set groups {}
+        foreach part [split_by_macros $loads $boxes] {
+            lappend groups {*}[split_pins_within $part $limit $span]
+        }
+        set kept {}
+        foreach group $groups {
+            set tie [lindex $ties [llength $kept]]
+            set output "NULL"
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] ok x y
+                incr sum_x $x
+                incr sum_y $y
+                if {[$iterm getNet] ne $output} {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+            $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            lappend kept $tie
+        }
+        foreach tie [lrange $ties [llength $kept] end] {
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    if {[llength [$net getITerms]] == 1} { odb::dbNet_destroy $net }
+                }
+            }
+            odb::dbInst_destroy $tie
+        }
+        puts "tie cells $cell: $before to [llength $kept], [llength $loads] loads"
+    }
+}
+
 # ----------------------------------------------------------------------
 # Macros between pins
 # ----------------------------------------------------------------------

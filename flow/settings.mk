@@ -123,6 +123,10 @@ export KEY_MACRO           = RM_IHPSG13_1P_64x64_c2_bm_bist
 # the routability mode only inflated cells, so it is off.
 export PLACE_ROUTABILITY   = 0
 
+# loads that share one tie cell: the kit's fanout limit, and their span, um
+export TIE_FANOUT          = 8
+export TIE_SPAN            = 60
+
 # port drivers and the electrical margins of every repair
 export PORT_BUFFER         = sg13g2_buf_4
 # one for each part of a net's loads that a macro separates
