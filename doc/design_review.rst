@@ -380,3 +380,11 @@ bist mode of a layout with them apart: setup +0.171 ns and hold
 worst setup path of the bist mode at the slow corner is a round-unit
 path, not a BIST one (sign-off slack check, runs r12b and r12c). D6 is
 closed by them.
+
+The port registers of D6 came after the RTL freeze, so the netlist
+starts at 0.466 on the frozen outline, which was sized from the 0.460 of
+the netlist at freeze (run r10c). Because the outline does not follow
+the netlist (the specification, section 8.3), the floorplan check holds
+the die to the frozen outline and prints the starting utilization beside
+the frozen figure without judging it, and utilization at floorplan no
+longer stands as a pending item.

@@ -422,6 +422,13 @@ cells take 0.667 mm\ :sup:`2`. At 46% the outline is then
 2,455.20 x 1,534.68 um (1.600:1, 3.768 mm\ :sup:`2`), with a keep-out of
 840.00 x 672.84 um, and this outline is frozen.
 
+The frozen outline was sized from the starting utilization of the netlist
+at RTL freeze, 0.460 (run r10c). A later netlist keeps the frozen outline
+and starts at whatever its cell area gives, 0.466 after the BIST port
+registers of row D6 of *Ochre-HRC cipher block: design review*. The
+floorplan check prints that figure beside the frozen one, and fails if
+the die differs from 2,455.20 x 1,534.68 um.
+
 8.4 Bands and columns
 ---------------------
 

@@ -70,6 +70,8 @@ export UTILIZATION         = 0.46
 export UTILIZATION_GROWTH  = 0.03
 # die width and height in um once the outline is frozen; empty derives it
 export DIE_SIZE            = 2455.20 1534.68
+# starting utilization of the netlist the outline was frozen on (run r10c)
+export FROZEN_UTILIZATION  = 0.460
 export ASPECT_RATIO        = 1.6
 export KEEPOUT_SHARE       = 0.15
 export KEEPOUT_WIDTH       = 840

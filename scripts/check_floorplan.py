@@ -79,7 +79,7 @@ def check_outline(block, findings, um):
     return die, core
 
 
-def check_utilization(block, findings, core, keepout, um):
+def check_utilization(block, findings, die, core, keepout, um):
     cells = macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -92,14 +92,23 @@ def check_utilization(block, findings, core, keepout, um):
                               min(core[2], keepout[2]), min(core[3], keepout[3])))
     target = float(setting("UTILIZATION"))
 
-    # the outline is sized on the scan netlist, which the floorplan records
+    # The outline was sized on the frozen netlist and stays with later ones,
+    # so this netlist's starting utilization is printed, not judged.
+    frozen = [float(value) for value in setting("DIE_SIZE").split()]
+    frozen_start = float(setting("FROZEN_UTILIZATION"))
+    width, height = (die[2] - die[0]) / um, (die[3] - die[1]) / um
     record = odb.dbDoubleProperty.find(block, "floorplan_cell_area")
-    if record is None:
-        findings.check("utilization at floorplan", False, "no floorplan_cell_area record in the database")
+    if len(frozen) != 2:
+        findings.check("outline at freeze", False, "no frozen outline in DIE_SIZE")
+    elif record is None:
+        findings.check("outline at freeze", False, "no floorplan_cell_area record in the database")
     else:
-        sized = (record.getValue() * um * um + macros) / free
-        findings.check("utilization at floorplan", abs(sized - target) <= 0.005,
-                       f"{sized:.3f} for {target} (cells {record.getValue():.0f} um2, macros {macros / um / um:.0f} um2)")
+        start = (record.getValue() * um * um + macros) / free
+        same = abs(width - frozen[0]) <= 0.01 and abs(height - frozen[1]) <= 0.01
+        findings.check("outline at freeze", same and abs(frozen_start - target) <= 0.005,
+                       f"{width:.2f} x {height:.2f} um for {frozen[0]:.2f} x {frozen[1]:.2f} um, "
+                       f"frozen netlist {frozen_start:.3f} for {target}, this netlist starts at {start:.3f} "
+                       f"(cells {record.getValue():.0f} um2, macros {macros / um / um:.0f} um2)")
     now = (cells + macros) / free
     growth = float(setting("UTILIZATION_GROWTH"))
     findings.check("utilization after repair", now <= target + growth,
@@ -514,7 +523,7 @@ def main():
 
     die, core = check_outline(block, findings, um)
     keepout = check_keepout(block, findings, die, um)
-    check_utilization(block, findings, core, keepout or die[:2] * 2, um)
+    check_utilization(block, findings, die, core, keepout or die[:2] * 2, um)
     bands = check_macros(block, findings, core, keepout, um)
     check_pins(block, findings, die, keepout, bands, um)
     check_taps(block, findings, die, keepout, um)
