@@ -171,17 +171,209 @@ foreach band [column_bands] {
 global_connect
 detailed_placement
 
-# The kit's fanout limit of 8 binds clock nets too, so leaves take at
-# most 8 sinks. Trunk buffers stand up to CTS_BUF_DISTANCE apart.
+# ----------------------------------------------------------------------
+# Gated leaves
+# ----------------------------------------------------------------------
+
+# The tree builder gave each gated net of 16 registers a root buffer and
+# four leaves, two levels and five buffers where the fanout limit needs
+# two (run r12c). A gate now drives leaf buffers of its own, up to
+# CTS_CLUSTER_SIZE registers each and split wherever a macro separates
+# them, and the builder leaves these nets alone. The gate is a single
+# strength cell, so it drives one buffer beside it: its only leaf, or a
+# gate buffer that drives the leaves (a gate driving two leaves 100 um
+# apart took 0.7 ns at the slow corner in a trial). A gate with more
+# leaves than the fanout limit keeps the builder's tree.
+set leaf_master     [[ord::get_db] findMaster $::env(CTS_LEAF_BUF)]
+set gated_leaves    0
+set gate_buffers    0
+set gated_nets      0
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    cts::set_skip_clock_nets $net
+    return $net
+}
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks [sink_iterms $gated]
+    set registers 1
+    foreach iterm $sinks {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] ne "CLK" || $master eq $::env(CLOCK_GATE)} { set registers 0 }
+    }
+    if {![llength $sinks] || !$registers} continue
+    set groups {}
+    foreach part [split_by_macros $sinks $boxes] {
+        lappend groups {*}[split_pins $part $::env(CTS_CLUSTER_SIZE)]
+    }
+    if {[llength $groups] > $::env(CTS_CLUSTER_SIZE)} continue
+    lassign [$gate getLocation] gate_x gate_y
+    set beside_x [expr {$gate_x + [[$gate getMaster] getWidth]}]
+    set source $gated
+    if {[llength $groups] > 1} {
+        set name  gate_buffer_$gate_buffers
+        set inst  [odb::dbInst_create $block $leaf_master $name]
+        $inst setLocation $beside_x $gate_y
+        $inst setPlacementStatus PLACED
+        set source [new_clock_net ${name}_net]
+        [$inst findITerm A] connect $gated
+        [$inst findITerm X] connect $source
+        incr gate_buffers
+    }
+    foreach group $groups {
+        set name  gated_leaf_$gated_leaves
+        set inst  [odb::dbInst_create $block $leaf_master $name]
+        if {[llength $groups] == 1} {
+            $inst setLocation $beside_x $gate_y
+        } else {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] ok x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        }
+        $inst setPlacementStatus PLACED
+        set output [new_clock_net ${name}_net]
+        [$inst findITerm A] connect $source
+        [$inst findITerm X] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr gated_leaves
+    }
+    cts::set_skip_clock_nets $gated
+    incr gated_nets
+}
+puts "gated leaves: $gated_leaves leaves and $gate_buffers gate buffers on $gated_nets gated nets"
+
+# A buffer for each group of the sinks of a net, placed among them, on a
+# net of its own that the builder leaves alone
+proc group_buffers {net groups cell prefix} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set count  0
+    foreach group $groups {
+        set name  ${prefix}_$::group_count($prefix)
+        set inst  [odb::dbInst_create $block $master $name]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        cts::set_skip_clock_nets $output
+        incr ::group_count($prefix)
+        incr count
+    }
+    return $count
+}
+set group_count(register_leaf) 0
+set group_count(band_branch)   0
+
+# Registers of clk with no gate above them get leaf buffers of their own
+# in the same way, so that a gated register lies one gate deeper than an
+# ungated one and no more.
+set root_nets [list $clock_net]
+foreach inst [$block getInsts] {
+    if {[string match band_clock_* [$inst getName]]} { lappend root_nets [[$inst findITerm X] getNet] }
+}
+foreach net $root_nets {
+    set registers {}
+    foreach iterm [sink_iterms $net] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "CLK" && $master ne $::env(CLOCK_GATE)} { lappend registers $iterm }
+    }
+    if {![llength $registers]} continue
+    set groups {}
+    foreach part [split_by_macros $registers $boxes] {
+        lappend groups {*}[split_pins $part $::env(CTS_CLUSTER_SIZE)]
+    }
+    group_buffers $net $groups $::env(CTS_LEAF_BUF) register_leaf
+}
+puts "register leaves: $group_count(register_leaf) buffers"
+
+# The leaves outside the bands hang below one register root at their
+# centre, which the builder gives a tree of its own and which is fed from
+# the clock port like the band roots (band feeds, below). Balancing them
+# against the gates then takes one chain, not one for each leaf.
+set leaf_pins {}
+foreach iterm [sink_iterms $clock_net] {
+    if {[string match register_leaf_* [[$iterm getInst] getName]]} { lappend leaf_pins $iterm }
+}
+if {[llength $leaf_pins]} {
+    set register_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] register_root]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $leaf_pins {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $register_root setLocation [expr {$sum_x / [llength $leaf_pins]}] [expr {$sum_y / [llength $leaf_pins]}]
+    $register_root setPlacementStatus PLACED
+    set output [odb::dbNet_create $block register_root_net]
+    $output setSigType CLOCK
+    [$register_root findITerm A] connect $clock_net
+    [$register_root findITerm X] connect $output
+    foreach iterm $leaf_pins {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+# Each band's tree is built here, one level of branch buffers below the
+# band root where its gates and leaves exceed the fanout limit; the
+# builder's trees of run r12c ran three levels deep in the bands.
+foreach net [lrange $root_nets 1 end] {
+    set sinks [sink_iterms $net]
+    if {[llength $sinks] > $::env(CTS_CLUSTER_SIZE)} {
+        set groups {}
+        foreach part [split_by_macros $sinks $boxes] {
+            lappend groups {*}[split_pins $part $::env(CTS_CLUSTER_SIZE)]
+        }
+        group_buffers $net $groups $::env(CTS_TREE_BUF) band_branch
+    }
+    cts::set_skip_clock_nets $net
+}
+puts "band branches: $group_count(band_branch) buffers"
+global_connect
+detailed_placement
+
+# The builder builds the main tree over the gates, the register root and
+# the band roots, and a tree below the register root over its leaves. The
+# kit's fanout limit of 8 binds clock nets too, so leaves take at most 8
+# sinks. Trunk buffers stand up to CTS_BUF_DISTANCE apart. Its latency
+# balancing is off (balanced below).
 # The builder's obstruction handling took each macro pair and its band
 # for one obstruction and moved the bands' tree buffers north of the top
 # macro or east of the strip, whose wires then crossed the macros. It is
 # off, and the legalizer moves any buffer that lands on a macro.
 clock_tree_synthesis -no_obstruction_aware \
     -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
+    -tree_buf $::env(CTS_TREE_BUF) -sink_clustering_buffer $::env(CTS_LEAF_BUF) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none
+    -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -no_insertion_delay -apply_ndr none
 
 # The tree builder puts a gated tree's root buffer at the middle of its
 # sinks, up to 500 um from the gate, and the single-strength gate then
@@ -193,6 +385,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
     }
     if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+    if {[string match gated_leaf_* [[lindex $loads 0] getName]]} continue
     lassign [$inst getLocation] x y
     [lindex $loads 0] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
 }
@@ -371,12 +564,83 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Gated tree latency
+# Band feeds
 # ----------------------------------------------------------------------
 
-# The tree builder balances gated trees against each other only coarsely
-# (0.8 ns apart at the slow corner). A gated tree that arrives early takes
-# a chain of buffers behind its gate, up to the mean of the registers.
+# The builder hangs each band root at a leaf of its tree, and the band's
+# own tree runs three levels below it, so the registers of the bands
+# arrived last (2.5 ns at the slow corner against 1.5 ns for the
+# registers outside, in a trial on run r12c's placement). Each band root
+# is fed instead from the clock port, through buffers MACRO_CLOCK_SEGMENT
+# apart, vertical leg first. Buffers of the old feed
+# that are left without loads are removed.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && ![llength [sink_iterms $net]] && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+set trunk_net [[$block findBTerm clk] getNet]
+set box [[$block findBTerm clk] getBBox]
+set tx [expr {([$box xMin] + [$box xMax]) / 2}]
+set ty [expr {([$box yMin] + [$box yMax]) / 2}]
+set feed_cell [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUF)]
+set feed_count 0
+foreach inst [$block getInsts] {
+    if {![string match band_clock_* [$inst getName]] && [$inst getName] ne "register_root"} continue
+    set input [$inst findITerm A]
+    set old   [$input getNet]
+    lassign [$inst getLocation] gx gy
+    set length [expr {abs($gy - $ty) + abs($gx - $tx)}]
+    set count  [expr {max(1, int(ceil(double($length) / [um $::env(MACRO_CLOCK_SEGMENT)])))}]
+    set net    $trunk_net
+    for {set step 1} {$step < $count} {incr step} {
+        set along [expr {$length * $step / $count}]
+        if {$along <= abs($gy - $ty)} {
+            set point [list $tx [expr {$ty + ($gy > $ty ? $along : -$along)}]]
+        } else {
+            set rest [expr {$along - abs($gy - $ty)}]
+            set point [list [expr {$tx + ($gx > $tx ? $rest : -$rest)}] $gy]
+        }
+        set name band_feed_$feed_count
+        set buffer [odb::dbInst_create $block $feed_cell $name]
+        $buffer setLocation {*}$point
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set net $output
+        incr feed_count
+    }
+    $input disconnect
+    $input connect $net
+    remove_unloaded $old
+}
+puts "band feeds: $feed_count buffers added"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Tree latency
+# ----------------------------------------------------------------------
+
+# The tree builder balances only coarsely, and the latency balancing of
+# its own put twelve buf_16 delay buffers at the register tree's root
+# (1.3 ns at the slow corner, run r12c). It runs without that, and the
+# registers are balanced here at the points that drive them: each clock
+# gate, and each buffer that drives registers with no gate above it. A
+# point whose registers arrive early takes a chain of delay buffers at its
+# output, up to the target: the mean that all but CTS_LATE_SHARE of the
+# registers reach without a chain.
 proc register_pins {net} {
     set found {}
     set queue [list $net]
@@ -388,7 +652,7 @@ proc register_pins {net} {
             if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 set next [[$inst findITerm X] getNet]
                 if {$next ne "NULL"} { lappend queue $next }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] ne $::env(CLOCK_GATE)} {
                 lappend found $iterm
             }
         }
@@ -399,7 +663,9 @@ proc register_pins {net} {
 proc mean_arrival {iterms} {
     set total 0.0
     set count 0
-    foreach iterm [lrange $iterms 0 15] {
+    set step [expr {max(1, [llength $iterms] / 32)}]
+    for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+        set iterm [lindex $iterms $index]
         set arrival [pin_arrival [iterm_pin $iterm] clk]
         if {![llength $arrival]} continue
         set total [expr {$total + [dict get $arrival slow]}]
@@ -408,43 +674,167 @@ proc mean_arrival {iterms} {
     return [expr {$count ? $total / $count : {}}]
 }
 
-set delay_cell [[ord::get_db] findMaster $::env(CTS_DELAY_BUF)]
-set delay_count 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    lassign [::clock_arrival::measure clk] name pins means
-    set target [dict get $means slow]
-    foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE)} continue
-        set gated [[$gate findITerm GCLK] getNet]
-        set mean  [mean_arrival [register_pins $gated]]
-        if {$mean eq {}} continue
-        set stages [expr {round(($target - $mean) / ($::env(CTS_DELAY_STEP) * 1e-9))}]
-        if {$stages < 1} continue
-        set loads [sink_iterms $gated]
-        lassign [$gate getLocation] x y
-        set input $gated
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set name clock_delay_$delay_count
-            set inst [odb::dbInst_create $block $delay_cell $name]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            set output [odb::dbNet_create $block ${name}_net]
-            $output setSigType CLOCK
-            [$inst findITerm A] connect $input
-            [$inst findITerm X] connect $output
-            set input $output
-            incr delay_count
+# Port above a clock net, whether a clock gate lies between, and whether
+# a band root does
+proc clock_source {net} {
+    set gated 0
+    set band  0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated $band] }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match band_clock_* [$inst getName]]} { set band 1 }
+        if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE)} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
         }
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input
+    }
+    return [list "" $gated $band]
+}
+
+# Whether every clock pin below a net, through buffers, is a register's
+proc registers_only {net} {
+    set name [$net getName]
+    if {[info exists ::registers_only($name)]} { return $::registers_only($name) }
+    set pure 1
+    foreach iterm [sink_iterms $net] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL" && ![registers_only $next]} { set pure 0 }
+        } elseif {[[$iterm getMTerm] getName] ne "CLK" || $master eq $::env(CLOCK_GATE)} {
+            set pure 0
+        }
+    }
+    set ::registers_only($name) $pure
+    return $pure
+}
+
+# Balance points of clk, each with the net it drives, the registers below
+# and the loads that a chain would take: every clock gate, and the
+# topmost buffer of each subtree of ungated registers alone.
+proc balance_points {} {
+    array unset ::registers_only
+    set block  [ord::get_db_block]
+    set points {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(CLOCK_GATE)} {
+            set net [[$inst findITerm GCLK] getNet]
+            if {$net eq "NULL"} continue
+            set source [clock_source [[$inst findITerm CLK] getNet]]
+            if {[lindex $source 0] ne "clk"} continue
+            set pins [register_pins $net]
+            if {[llength $pins]} { lappend points [list $inst $net $pins [sink_iterms $net] [lindex $source 2]] }
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL" || ![registers_only $net]} continue
+            set input [[$inst findITerm A] getNet]
+            set parent [net_driver $input]
+            if {$parent ne "NULL" && [string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]
+                && [registers_only $input]} continue
+            set source [clock_source $net]
+            if {[lrange $source 0 1] ne {clk 0}} continue
+            lappend points [list $inst $net [register_pins $net] [sink_iterms $net] [lindex $source 2]]
+        }
+    }
+    return $points
+}
+
+proc delay_chain {cell prefix net loads location} {
+    set block [ord::get_db_block]
+    set input $net
+    foreach name $prefix {
+        set chain [odb::dbInst_create $block $cell $name]
+        $chain setLocation {*}$location
+        $chain setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$chain findITerm A] connect $input
+        [$chain findITerm X] connect $output
+        set input $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+}
+
+# The first pass delays the whole tree but the band feeds at its root, by
+# what the earliest tenth of the gates outside the bands lack; the later
+# passes give each early point its own chain.
+set delay_cell [[ord::get_db] findMaster $::env(CTS_DELAY_BUF)]
+set root_cell  [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+set delay_step [expr {$::env(CTS_DELAY_STEP) * 1e-9}]
+set delay_count 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set measured {}
+    foreach point [balance_points] {
+        lassign $point inst net registers loads band
+        set mean [mean_arrival $registers]
+        if {$mean ne {}} { lappend measured [list $mean [llength $registers] {*}$point] }
+    }
+    set measured [lsort -real -index 0 $measured]
+    set total [tcl::mathop::+ 0 {*}[lmap entry $measured {lindex $entry 1}]]
+    set reached 0
+    foreach entry $measured {
+        set target [lindex $entry 0]
+        incr reached [lindex $entry 1]
+        if {$reached >= (1.0 - $::env(CTS_LATE_SHARE)) * $total} break
+    }
+    puts [format "tree latency pass %d: %d points, target %.3f ns, register mean %.3f ns" $pass \
+              [llength $measured] [expr {$target * 1e9}] [expr {[dict get $means slow] * 1e9}]]
+    if {$pass == 0} {
+        set lacks {}
+        foreach entry $measured {
+            lassign $entry mean count inst net registers loads band
+            if {$band || [[$inst getMaster] getName] ne $::env(CLOCK_GATE)} continue
+            lappend lacks [expr {$target - $mean}]
+        }
+        set lacks [lsort -real $lacks]
+        set lack  [lindex $lacks [expr {[llength $lacks] / 10}]]
+        set stages [expr {$lack eq {} ? 0 : int(floor($lack / $delay_step))}]
+        set loads {}
+        foreach iterm [sink_iterms $trunk_net] {
+            set name [[$iterm getInst] getName]
+            if {![string match band_feed_* $name] && ![string match band_clock_* $name] &&
+                $name ne "register_root"} { lappend loads $iterm }
+        }
+        set names {}
+        for {set stage 0} {$stage < $stages} {incr stage} { lappend names clock_root_delay_$stage }
+        delay_chain $root_cell $names $trunk_net $loads [[[lindex $loads 0] getInst] getLocation]
+        puts [format "root delay: %d stages for %.3f ns" $stages [expr {$lack * 1e9}]]
+    } else {
+        foreach entry $measured {
+            lassign $entry mean count inst net registers loads band
+            set stages [expr {round(($target - $mean) / $delay_step)}]
+            if {$stages < 1} continue
+            set names {}
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                lappend names clock_delay_$delay_count
+                incr delay_count
+            }
+            # a buffer's chain goes ahead of it, so that it still drives its loads
+            if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE)} {
+                delay_chain $delay_cell $names $net $loads [$inst getLocation]
+            } else {
+                set input [$inst findITerm A]
+                delay_chain $delay_cell $names [$input getNet] [list $input] [$inst getLocation]
+            }
         }
     }
     global_connect
     detailed_placement
     estimate_parasitics -placement
 }
-puts "gated tree latency: $delay_count buffers added"
+puts "tree latency: $delay_count buffers added"
 
 # ----------------------------------------------------------------------
 # Early macro clocks

@@ -6,7 +6,11 @@
 # Clock tree
 # ----------------------------------------------------------------------
 
-export CTS_ROOT_BUF         = sg13g2_buf_16
+# Tree buffers of the builder. With buf_16 as root buffer it took buf_16
+# for every branch of every gated net (1,263 of them, run r12c).
+export CTS_ROOT_BUF         = sg13g2_buf_8
+export CTS_TREE_BUF         = sg13g2_buf_8
+export CTS_LEAF_BUF         = sg13g2_buf_4
 export CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
@@ -22,6 +26,8 @@ export CTS_BAND_BUF         = sg13g2_buf_16
 export CTS_DELAY_BUF        = sg13g2_buf_2
 # delay of one chain stage at the slow corner, ns
 export CTS_DELAY_STEP       = 0.12
+# share of the registers left later than the balancing target
+export CTS_LATE_SHARE       = 0.05
 
 # macro clock pins lead the registers by this much at the slow corner
 export MACRO_CLOCK_EARLY    = 0.75
