@@ -570,10 +570,10 @@ estimate_parasitics -placement
 # The builder hangs each band root at a leaf of its tree, and the band's
 # own tree runs three levels below it, so the registers of the bands
 # arrived last (2.5 ns at the slow corner against 1.5 ns for the
-# registers outside, in a trial on run r12c's placement). Each band root
-# is fed instead from the clock port, through buffers MACRO_CLOCK_SEGMENT
-# apart, vertical leg first. Buffers of the old feed
-# that are left without loads are removed.
+# registers outside, in a trial on run r12c's placement). Each band root,
+# and the register root, is fed instead from the trunk's end, through
+# buffers MACRO_CLOCK_SEGMENT apart. Buffers of the old feed that are
+# left without loads are removed.
 proc remove_unloaded {net} {
     while {$net ne "NULL" && ![llength [sink_iterms $net]] && ![llength [$net getBTerms]]} {
         set driver [net_driver $net]
@@ -587,20 +587,15 @@ proc remove_unloaded {net} {
     }
 }
 
-set trunk_net [[$block findBTerm clk] getNet]
-set box [[$block findBTerm clk] getBBox]
-set tx [expr {([$box xMin] + [$box xMax]) / 2}]
-set ty [expr {([$box yMin] + [$box yMax]) / 2}]
-set feed_cell [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUF)]
-set feed_count 0
-foreach inst [$block getInsts] {
-    if {![string match band_clock_* [$inst getName]] && [$inst getName] ne "register_root"} continue
-    set input [$inst findITerm A]
-    set old   [$input getNet]
-    lassign [$inst getLocation] gx gy
+# Buffers from a net's source along a path to a point, vertical leg first,
+# one a segment; the last segment is left to the load. Returns the net
+# at the end.
+proc buffer_path {cell prefix net from to} {
+    set block [ord::get_db_block]
+    lassign $from tx ty
+    lassign $to gx gy
     set length [expr {abs($gy - $ty) + abs($gx - $tx)}]
     set count  [expr {max(1, int(ceil(double($length) / [um $::env(MACRO_CLOCK_SEGMENT)])))}]
-    set net    $trunk_net
     for {set step 1} {$step < $count} {incr step} {
         set along [expr {$length * $step / $count}]
         if {$along <= abs($gy - $ty)} {
@@ -609,8 +604,8 @@ foreach inst [$block getInsts] {
             set rest [expr {$along - abs($gy - $ty)}]
             set point [list [expr {$tx + ($gx > $tx ? $rest : -$rest)}] $gy]
         }
-        set name band_feed_$feed_count
-        set buffer [odb::dbInst_create $block $feed_cell $name]
+        set name ${prefix}_$::group_count($prefix)
+        set buffer [odb::dbInst_create $block $cell $name]
         $buffer setLocation {*}$point
         $buffer setPlacementStatus PLACED
         set output [odb::dbNet_create $block ${name}_net]
@@ -618,13 +613,47 @@ foreach inst [$block getInsts] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
         set net $output
-        incr feed_count
+        incr ::group_count($prefix)
     }
+    return $net
+}
+
+# A trunk runs from the clock port to the core's centre, and the main
+# tree and every feed start at its end, so that their paths share the
+# trunk (its on-chip variation is common to launch and capture).
+set feed_cell [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUF)]
+set group_count(clock_trunk) 0
+set group_count(band_feed)   0
+set port_net [[$block findBTerm clk] getNet]
+set box  [[$block findBTerm clk] getBBox]
+set port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+set core [$block getCoreArea]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set port_loads [sink_iterms $port_net]
+set trunk_net [buffer_path $feed_cell clock_trunk $port_net $port $centre]
+set trunk_buffer [odb::dbInst_create $block $feed_cell clock_trunk_end]
+$trunk_buffer setLocation {*}$centre
+$trunk_buffer setPlacementStatus PLACED
+[$trunk_buffer findITerm A] connect $trunk_net
+set trunk_net [odb::dbNet_create $block clock_trunk_end_net]
+$trunk_net setSigType CLOCK
+[$trunk_buffer findITerm X] connect $trunk_net
+foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $trunk_net
+}
+
+foreach inst [$block getInsts] {
+    if {![string match band_clock_* [$inst getName]] && [$inst getName] ne "register_root"} continue
+    set input [$inst findITerm A]
+    set old   [$input getNet]
+    set net   [buffer_path $feed_cell band_feed $trunk_net $centre [$inst getLocation]]
     $input disconnect
     $input connect $net
     remove_unloaded $old
 }
-puts "band feeds: $feed_count buffers added"
+set feed_count [expr {$group_count(band_feed) + $group_count(clock_trunk) + 1}]
+puts "trunk and band feeds: $feed_count buffers added"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -697,30 +726,43 @@ proc clock_source {net} {
     return [list "" $gated $band]
 }
 
-# Whether every clock pin below a net, through buffers, is a register's
-proc registers_only {net} {
+# Registers below a net, through buffers, or -1 if any clock pin below is
+# not a register's
+proc registers_below {net} {
     set name [$net getName]
-    if {[info exists ::registers_only($name)]} { return $::registers_only($name) }
-    set pure 1
+    if {[info exists ::registers_below($name)]} { return $::registers_below($name) }
+    set count 0
     foreach iterm [sink_iterms $net] {
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_buf_* $master]} {
             set next [[$inst findITerm X] getNet]
-            if {$next ne "NULL" && ![registers_only $next]} { set pure 0 }
+            set below [expr {$next eq "NULL" ? 0 : [registers_below $next]}]
+            if {$below < 0} { set count -1; break }
+            incr count $below
         } elseif {[[$iterm getMTerm] getName] ne "CLK" || $master eq $::env(CLOCK_GATE)} {
-            set pure 0
+            set count -1
+            break
+        } else {
+            incr count
         }
     }
-    set ::registers_only($name) $pure
-    return $pure
+    set ::registers_below($name) $count
+    return $count
+}
+
+proc registers_only {net} {
+    set count [registers_below $net]
+    return [expr {$count >= 0 && $count <= $::env(CTS_POINT_REGISTERS)}]
 }
 
 # Balance points of clk, each with the net it drives, the registers below
 # and the loads that a chain would take: every clock gate, and the
-# topmost buffer of each subtree of ungated registers alone.
+# topmost buffer of each subtree of ungated registers alone with at most
+# CTS_POINT_REGISTERS of them. The register root's tree spread 0.2 ns at
+# the slow corner as one point (trial on run r13a's placement).
 proc balance_points {} {
-    array unset ::registers_only
+    array unset ::registers_below
     set block  [ord::get_db_block]
     set points {}
     foreach inst [$block getInsts] {

@@ -28,6 +28,8 @@ export CTS_DELAY_BUF        = sg13g2_buf_2
 export CTS_DELAY_STEP       = 0.12
 # share of the registers left later than the balancing target
 export CTS_LATE_SHARE       = 0.05
+# registers below one balance point without a gate
+export CTS_POINT_REGISTERS  = 64
 
 # macro clock pins lead the registers by this much at the slow corner
 export MACRO_CLOCK_EARLY    = 0.75

@@ -17,7 +17,7 @@ NAMED = [
     ("port buffers",            ["input*", "output*"]),
     ("macro split buffers",     ["split_buffer*"]),
     ("tree: band roots",        ["band_clock_*"]),
-    ("tree: band feeds",        ["band_feed_*"]),
+    ("tree: trunk and feeds",   ["band_feed_*", "clock_trunk*"]),
     ("tree: root delay",        ["delaybuf*", "clock_root_delay_*"]),
     ("tree: gated leaves",      ["gated_leaf_*", "gate_buffer_*"]),
     ("tree: register leaves",   ["register_leaf_*", "register_root", "band_branch_*"]),
@@ -63,6 +63,9 @@ def tally(path):
         if master.isBlock() or master.isFiller() or master.getName().startswith("sg13g2_fill"):
             continue
         label = kind(inst.getName(), master.getName())
+        # tree buffers by size
+        if label.startswith("tree:"):
+            label += ", " + master.getName().replace("sg13g2_", "")
         count, area = counts.get(label, (0, 0.0))
         counts[label] = (count + 1, area + master.getWidth() * master.getHeight() / um2)
     odb.dbDatabase.destroy(database)
@@ -77,8 +80,11 @@ def main():
 
     stages = [os.path.splitext(os.path.basename(path))[0] for path in arguments.databases]
     tallies = [tally(path) for path in arguments.databases]
-    labels = [label for label, _ in NAMED + CELLS] + ["logic"]
-    labels = [label for label in labels if any(label in t for t in tallies)]
+    kinds = [label for label, _ in NAMED + CELLS] + ["logic"]
+    found = set().union(*tallies)
+    labels = []
+    for label in kinds:
+        labels += sorted(name for name in found if name == label or name.startswith(label + ", "))
 
     width = max(len(label) for label in labels) + 2
     lines = ["count and area um2 by kind (rows) and stage (columns)", ""]
