@@ -67,11 +67,8 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 10.0"
 close $file
-# The script maps for delay and then sizes, which met the core period
-# where ABC's default script did not. It no longer buffers: the timing-driven
-# placement removed all 8,979 of ABC's buffers and buffered the placed nets
-# again (run r12c, run record r13), and buffering took 11 of synthesis's
-# 12 minutes.
+# The script maps for delay and then sizes and buffers, which met the
+# core period where ABC's default script did not.
 abc -liberty $::env(SLOW_CELL_LIB) {*}$dont_use -constr $constraints -D $::env(SYNTH_DELAY_PS) -script $::env(ABC_SCRIPT)
 
 setundef -zero
