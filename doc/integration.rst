@@ -14,8 +14,8 @@ core clock ``clk`` runs at 140 MHz, and the register port has its own
 clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
 modes: functional (``func``), scan shift (``shift``, both clocks at
 20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
-level of 46,819 cells after synthesis (49,998 placed in the final
-database of run r12c, release 1.1) and ten SRAM macros, on a rectangular
+level of 46,819 cells after synthesis (48,124 placed in the final
+database of run r13b, release 1.2) and ten SRAM macros, on a rectangular
 outline of 2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
 the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
 and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
@@ -89,29 +89,43 @@ arrival. The ten macro clock pins are clocked ahead of the registers
 on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
 not counted in the mean.
 
-The insertion delays of run r12c (release 1.1) are listed below, from
+The insertion delays of run r13b (release 1.2) are listed below, from
 the final database after the routed repair, extracted with the kit's
 rules. The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and
 25 C, and the fast corner 1.32 V and -40 C (-55 C for the macros). The
 minimum and maximum come from the flow, which reports the slow and fast
 corners; the typical mean comes from the sign-off run. ``up_ready`` is
-clocked 0.24 ns after the mean at the slow corner on purpose (its input
-path from ``dn0_ready`` and ``dn1_ready``; *Run r12: release 1.1
-build*, section 2), and it is the maximum below. Release 1.0
-(run r10c) had a mean of 2.411, 1.503 and 0.993 ns for ``clk``.
+clocked about 0.2 ns after the mean at the slow corner on purpose (its
+input path from ``dn0_ready`` and ``dn1_ready``; *Run r12: release 1.1
+build*, section 2), and it is the maximum below.
 
 =========== ======== ========= =========== ========== ========== ======
 Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
 =========== ======== ========= =========== ========== ========== ======
-``clk``     slow     4,913     2.582       2.450      2.821      r12c
-``clk``     typical  4,913     TYP_CLK     not        not        r12c
+``clk``     slow     4,913     2.104       1.959      2.313      r13b
+``clk``     typical  4,913     1.301       not        not        r13b
                                            reported   reported
-``clk``     fast     4,913     1.099       1.025      1.187      r12c
-``reg_clk`` slow     88        0.568       0.563      0.575      r12c
-``reg_clk`` typical  88        TYP_REG     not        not        r12c
+``clk``     fast     4,913     0.849       0.773      0.929      r13b
+``reg_clk`` slow     88        0.515       0.508      0.525      r13b
+``reg_clk`` typical  88        0.318       not        not        r13b
                                            reported   reported
-``reg_clk`` fast     88        0.237       0.233      0.242      r12c
+``reg_clk`` fast     88        0.208       0.204      0.213      r13b
 =========== ======== ========= =========== ========== ========== ======
+
+The mean of ``clk`` at the slow corner was 2.411 ns in release 1.0 (run
+r10c) and 2.582 ns in release 1.1 (run r12c), whose register tree waited
+1.3 ns in twelve delay buffers for the gated trees. The tree of release
+1.2 is built in parts and balanced at its gates and register subtrees
+(*Run r13: release 1.2, area and clock-tree work*, section 2.3). A
+register's clock passes the trunk from the clock pin to the core's centre
+(0.57 ns at the slow corner in run r13b), then the main tree or a feed
+with its band root or register tree (to about 1.4 ns), and then a gate
+with its leaf, or a leaf behind its balancing chain (about 0.6 ns; 0.67
+ns for ``bank_key[49]``). The balancing target is the arrival that all
+but 5% of the registers reach without a chain, so the mean of 2.10 ns
+sits above the 2.0 ns that was aimed at. What holds it there is the
+depth of the main tree below the trunk (four levels of buf_8) and the
+single-strength clock gate, which drives one buffer ahead of its leaves.
 
 4. Resets
 =========
@@ -198,12 +212,12 @@ state.
 5.3 Scan chains
 ---------------
 
-Every flop is a scan flop. The chains of run r12c (release 1.1) are
+Every flop is a scan flop. The chains of run r13b (release 1.2) are
 listed below. They are stitched by placement, so their order is that of
 the final run and their lengths follow its netlist.
 
 ======== =========== =============== ================ ===================
-Chain    Clock       Input           Output           Flops (run r12c)
+Chain    Clock       Input           Output           Flops (run r13b)
 ======== =========== =============== ================ ===================
 0        ``reg_clk`` ``scan_in[0]``  ``scan_out[0]``  88
 1        ``clk``     ``scan_in[1]``  ``scan_out[1]``  701
@@ -324,9 +338,9 @@ edge through the pin, 2 um wider than the pin on each side, holds
 TopMetal2 of the other rail.
 
 The pins, the gaps and the feed points below were written by the
-power-grid stage of the present flow and are those of run r12c
-(release 1.1), whose static drop at the bounding load is 1.535% on VDD
-and 1.170% on VSS (limit 1.6%). The feed point is where a tap joins its
+power-grid stage of the present flow and are those of run r13b
+(release 1.2), whose static drop at the bounding load is 1.450% on VDD
+and 1.113% on VSS (limit 1.6%). The feed point is where a tap joins its
 strap, and the stage writes it to its report of source points for the IR
 analysis.
 
@@ -352,22 +366,22 @@ floorplan check.
 
 The peak load is 1.25 times the higher of the full-rate workload and a
 concurrent BIST of all ten macros, and the BIST sets it. The peak load
-and the grid's results at that load in run r12c are listed below. The
+and the grid's results at that load in run r13b are listed below. The
 flow does not report the current of each tap.
 
 =================================== ======================================== ======
 Figure                              Value                                    Run
 =================================== ======================================== ======
-Peak load, typical corner, estimate 179.3 mW, 149.4 mA a rail                r12c
-Static IR drop at peak load         20.84 mV VDD, 16.20 mV VSS               r12c
-Current density at peak load        0.62 of 70% of the LEF limit             r12c
+Peak load, typical corner, estimate 168.9 mW, 140.7 mA a rail                r13b
+Static IR drop at peak load         19.74 mV VDD, 15.23 mV VSS               r13b
+Current density at peak load        0.59 of 70% of the LEF limit             r13b
 =================================== ======================================== ======
 
 The limit of 2% of the supply (24 mV) on each rail is the block's own
 share of the IR budget, measured from the taps. The drop of the chip grid
 from its supply to the taps adds to it, so the chip must budget its own
-grid for the sum, and the 3.2 mV (VDD) and 7.8 mV (VSS) left below the
-limit in run r12c stay with the block.
+grid for the sum, and the 4.3 mV (VDD) and 8.8 mV (VSS) left below the
+limit in run r13b stay with the block.
 
 8. Keep-out
 ===========
@@ -399,39 +413,57 @@ the 2.6 ns budgets of section 6.
 9. Sign-off figures
 ===================
 
-The sign-off command passes the block: ``signoff run --release`` on the
-build of run r12c read SIGNOFF PASS with every check passing. The block
-is not yet signed off as a whole, because the project's floorplan check
-fails its own bound on utilization after repair (0.502 against 0.49),
-which is no limit of this datasheet. The table below holds the figures
-of the sign-off of run r12c, release 1.1 (``make signoff`` on commit
-be968ad, run record r12); the worst of the three modes is given at each
-corner.
+The block is signed off in release 1.2: ``make signoff`` on the build of
+run r13b (commit 7f9f9db, run record r13) read SIGNOFF PASS with the
+project's own checks passing, and so did ``signoff run --release`` on
+that build. The table below holds its figures; the worst of the three
+modes is given at each corner.
 
 ================================== =========== ======================================== ======
 Figure                             Limit       Value                                    Run
 ================================== =========== ======================================== ======
-Setup slack, slow corner           >= 0        +0.171 ns                                r12c
-Setup slack, typical corner        >= 0        +1.386 ns                                r12c
-Setup slack, fast corner           >= 0        +2.049 ns                                r12c
-Hold slack, slow corner            >= 0        +0.119 ns                                r12c
-Hold slack, typical corner         >= 0        +0.065 ns                                r12c
-Hold slack, fast corner            >= 0        +0.040 ns                                r12c
-Port skew                          <= 0.5 ns   0.239 ns                                 r12c
-Clock skew, ``clk``, slow corner   none        0.371 ns, routed                         r12c
-Clock-pin slew, typical corner     <= 150 ps   63.8 ps                                  r12c
-Slew, capacitance and fanout       Liberty     0 pins over at every corner              r12c
-Power, bounding load               none        154.0 mW (workload and each macro's      r12c
-                                               BIST draw)
-Static IR drop, bounding load      <= 1.6%     1.535% VDD (18.4 mV), 1.170% VSS         r12c
-Static IR drop, peak load          <= 24 mV    20.84 mV VDD, 16.20 mV VSS               r12c
-DRC                                clean       clean                                    r12c
-LVS                                clean       clean                                    r12c
-Verdict                            SIGNOFF     PASS, release run                        r12c
+Setup slack, slow corner           >= 0        +0.046 ns                                r13b
+Setup slack, typical corner        >= 0        +1.394 ns                                r13b
+Setup slack, fast corner           >= 0        +2.075 ns                                r13b
+Hold slack, slow corner            >= 0        +0.120 ns                                r13b
+Hold slack, typical corner         >= 0        +0.066 ns                                r13b
+Hold slack, fast corner            >= 0        +0.037 ns                                r13b
+Port skew                          <= 0.5 ns   0.210 ns                                 r13b
+Clock skew, ``clk``, slow corner   none        0.355 ns, routed                         r13b
+Clock-pin slew, typical corner     <= 150 ps   143.6 ps                                 r13b
+Slew, capacitance and fanout       Liberty     0 pins over at every corner              r13b
+Power, bounding load               none        144.9 mW (workload and each macro's      r13b
+                                               BIST draw), clock network 8.9 mW
+Static IR drop, bounding load      <= 1.6%     1.450% VDD (17.4 mV), 1.113% VSS         r13b
+Static IR drop, peak load          <= 24 mV    19.74 mV VDD, 15.23 mV VSS               r13b
+DRC                                clean       clean                                    r13b
+LVS                                clean       clean                                    r13b
+Verdict                            SIGNOFF     PASS, ``make signoff`` and release run   r13b
                                    PASS
 ================================== =========== ======================================== ======
 
-Release 1.0 (run r10c, commit 0d3123d) was not signed off: setup missed
+The standard cells of the final database are summarized below by kind
+(the project's area ledger, run record r13). Release 1.1 (run r12c) had
+796,589 um2, of which the clock tree took 80,079 and the tie cells
+12,207.
+
+============================================= ========= ============
+Kind                                          Cells     Area (um2)
+============================================= ========= ============
+Logic, inverters, flops and clock gates       36,150    603,860
+Clock tree (leaves, branches, trunk, chains)  1,936     25,241
+Clock gate clones                             187       5,768
+Placement repair buffers                      7,759     67,053
+Port, split and repair buffers                1,559     23,152
+Tie cells                                     350       2,540
+Hold and macro output buffers, diodes         178       1,458
+Synthesis buffers left                        5         36
+Total                                         48,124    729,108
+============================================= ========= ============
+
+Release 1.1 (run r12c, commit be968ad) passed the sign-off command but
+failed the project's own bound on utilization after repair (0.502
+against 0.49). Release 1.0 (run r10c, commit 0d3123d) was not signed off: setup missed
 by 0.620 ns at the slow corner, one clock pin reached 152.3 ps of slew at
 typical, and 13 slew and 1 capacitance pins were over at the slow corner.
 
@@ -503,10 +535,12 @@ netlist read-back loads the LEF views only.
 
 The timing models are written for the functional mode. A BIST model is written
 as ``hrc_cipher_bist_CORNER.lib`` only where its arcs differ from the functional
-model at that corner, which was not the case for runs r05, r07 and r10c (375
-arcs on 246 pins at every corner, equal in both modes). On run r10c, release
-1.0, every view read back without fault, and the mean clock-to-output of the
-models is 2.335 ns slow, 1.462 ns typical and 0.968 ns fast. The cells are
+model at that corner, which was not the case for runs r05, r07, r10c and
+r13b (375 arcs on 246 pins at every corner, equal in both modes). On run
+r13b, release 1.2, every view read back without fault. On run r10c,
+release 1.0, the mean clock-to-output of the models was 2.335 ns slow,
+1.462 ns typical and 0.968 ns fast; it was not measured for release 1.2,
+whose mean insertion is 0.31 ns lower at the slow corner. The cells are
 timed by the standard-cell Liberty of OpenROAD-flow-scripts' ihp-sg13g2
 platform, which the sign-off command reads, and the SRAM macros by the kit's
 Liberty, at -55 C at the fast corner while the cells are at -40 C.

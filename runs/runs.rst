@@ -53,6 +53,11 @@ r12a  bb6e516      global route  2            +0.095    0.000     +0.041      0 
 r12b  9f82c54      GDS           2            +0.171    0.000     +0.037      0          0         796,558
 r12c  be968ad*     GDS, release  2            +0.171    0.000     +0.040      0          0         796,589
 r12d  be968ad      GDS           2            +0.171    0.000     +0.040      0          0         796,589
+t1    d0376f6      placement     2            -0.119    -0.119    not timed   not run    not run   687,028
+r13a  3727398      global route  2            -0.365    -0.938    +0.041      3          not run   735,545
+q2    72cf099*     global route  2            -0.046    -0.046    +0.041      1          not run   733,693
+q4    72cf099*     global route  2            +0.089    0.000     +0.053      0          not run   728,750
+r13b  7f9f9db      GDS, release  2            +0.046    0.000     +0.037      0          0         729,108
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -64,7 +69,12 @@ r12c give sign-off's setup and hold. Run r12c is r12b's checkout moved to
 commit be968ad, which changed only the routed stage; ``make signoff``
 rebuilt that stage and everything after it. Run r12d, a clean checkout
 of be968ad, produced r12c's layout exactly, and its sign-off run gave
-r12c's figures (run record r12). Run r01 was made on the working tree before commit e166228, before the
+r12c's figures (run record r12). Runs t1 to r13b are described in run
+record r13: t1 synthesized without ABC's buffering; q2 ran the tree
+scripts of 72cf099 on t1's placement and q4 on release 1.1's global
+placement, each from the tree stage to global route; r13a and r13b are
+clean checkouts, r13b the release 1.2 build with sign-off's setup and
+hold. Run r01 was made on the working tree before commit e166228, before the
 stream counters existed, so its cell count is not comparable.
 
 Records:
@@ -77,9 +87,10 @@ Records:
 - r10: *Run r10: flow estimates and views aligned with sign-off*
 - r11: *Run r11: runs toward release 1.1*
 - r12: *Run r12: release 1.1 build*
+- r13: *Run r13: release 1.2, area and clock-tree work*
 
-The file ``signoff.csv`` holds the main figures of run r12c, the release
-1.1 build, as the sign-off command writes them (``signoff run ...
+The file ``signoff.csv`` holds the main figures of run r13b, the release
+1.2 build, as the sign-off command writes them (``signoff run ...
 --record``), against which its record check compares later runs.
 
 Runs r10a to r10c ran ``make signoff`` from clean checkouts on the RTL of
