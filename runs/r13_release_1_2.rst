@@ -290,6 +290,8 @@ cb4f1a3   synthesis without ABC's buffering         9 min 11 s  global placement
                                                                 61 s; signoff-ci 377 s
 7f9f9db   the same with the CI flow at 8 threads    24 min 16 s global placement 1,211 s (load 8 to
                                                                 10), the same placement
+9b3933c   after release 1.2, idle machine           24 min 45 s global placement 1,227 s, synthesis
+                                                                58 s; 3 passed, 0 failed
 ========= ========================================= =========== ==================================
 
 The flow through detailed placement bounds the total, and its global
@@ -299,8 +301,8 @@ Synthesis itself takes about a minute with or without the buffers (48 s
 in r12c); the 710 s that commit d0376f6's message gives for it is the
 routed stage's time, misread from r12c's time files. The CI without ABC's buffering met the aim,
 but its placement missed setup (2.2); more threads did not help, and
-the CI flow stays at the pinned count of 4. CI therefore takes about
-23 minutes against the aim of about 20.
+the CI flow stays at the pinned count of 4. CI therefore takes 23 to 25
+minutes against the aim of about 20.
 
 6. Not met or not run
 =====================

@@ -188,7 +188,7 @@ release 1.0 to 1.1 in the run records r11 and r12.
   macro output load is 62.74 fF against 64.
 - Mean insertion is 2.104 ns at the slow corner against the aim of about
   2.0 ns (integration datasheet, section 3).
-- Continuous integration takes about 23 minutes against the aim of about
+- Continuous integration takes 23 to 25 minutes against the aim of about
   20; the timing-driven placement of the buffered netlist takes most of
   it (run record r13, section 5).
 - Sizing for power at global route lost the 0.1 ns setup margin in a
@@ -233,9 +233,10 @@ Test command (what CI runs):
 It runs the reference-model tests, `signoff run signoff/hrc_cipher.toml --only
 lock,design,bench,coverage,mutants`, and the flow through detailed placement
 with the floorplan and scan check and `signoff run --early` on the placed
-database. CI runs the sign-off step beside the flow; on a clean clone of
-7f9f9db with an empty environment it took 22 min 55 s (run record r13,
-section 5).
+database. CI runs the sign-off step beside the flow; on a clean clone
+with an empty environment it took 22 min 55 s at 7f9f9db beside other
+runs, and 24 min 45 s at 9b3933c on an otherwise idle machine (run
+record r13, section 5).
 
 Other targets: `make synth`, `make place` (to detailed placement), `make cts`,
 `make grt`, `make drt`, `make eco` (repair on the routed block), `make gds`
