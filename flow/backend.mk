@@ -48,11 +48,6 @@ export HOLD_MARGIN          = 0.04
 export ECO_ROUNDS           = 2
 # buffer beside a macro output pin over its capacitance limit, routed stage
 export MACRO_OUTPUT_BUF     = sg13g2_buf_4
-# margins of the routed repair at the slow corner: setup, ns, the slew of
-# SRAM inputs (limit 0.5952) and of register clock pins, ns
-export ECO_SETUP_MARGIN     = 0.12
-export ECO_MACRO_SLEW       = 0.55
-export ECO_CLOCK_PIN_SLEW   = 0.16
 
 # ----------------------------------------------------------------------
 # Routing
