@@ -8,7 +8,8 @@ upstream link, streams 1 and 2 to the downstream links ``dn0`` and ``dn1``.
 Each stream is AES-128 in counter mode under its own session key, IV,
 stream counter and frame numbers. This document gives everything that is
 seen at the ports and registers, and is the reference for the testbench
-and the reference model.
+and the reference model. It describes revision 1 (release 1.3). Section
+5.4 lists the registers that revision 0 (release 1.2) lacks.
 
 1. Ports
 ========
@@ -268,6 +269,7 @@ Address    Name              Access Reset        Bits
 0x0008     ``FUSE_STATUS``   RO     0            [0] constant loaded
 0x000C     ``BIST_STATUS``   RO     0            [0] done, [1] fail, [25:16] fail flag of each macro
 0x0010     ``GSTATUS``       RW1C   0            [0] alignment error, [1] refused global write
+0x0014     ``REVISION``      RO     1            [31:0] revision of the block, 1
 ========== ================= ====== ============ ====================================================
 
 The fail flags of ``BIST_STATUS`` are assigned to the macros as follows:
@@ -281,25 +283,27 @@ starts and by a core reset, and are not cleared by a write.
 --------------------
 
 Each stream s has the registers below at base 0x0100 + 0x40 x s (0x0100,
-0x0140 and 0x0180). Offsets 0x2C to 0x3C of each stream and every
+0x0140 and 0x0180). Offsets 0x34 to 0x3C of each stream and every
 address from 0x01C0 up are unmapped.
 
-====== =============== ====== ========= =====================================================
-Offset Name            Access Reset     Bits
-====== =============== ====== ========= =====================================================
-0x00   ``KEY0``        WO     0         session key [127:96], AES byte 0 in bits [31:24]
-0x04   ``KEY1``        WO     0         session key [95:64]
-0x08   ``KEY2``        WO     0         session key [63:32]
-0x0C   ``KEY3``        WO     0         session key [31:0]
-0x10   ``IV_HI``       RW     0         IV [63:32]
-0x14   ``IV_LO``       RW     0         IV [31:0]
-0x18   ``STREAM_CTR``  RW     0         [31:0] stream counter
-0x1C   ``FRAME_LO``    RW     0         initial frame number [31:0]
-0x20   ``FRAME_HI``    RW     0         [6:0] initial frame number [38:32]
-0x24   ``CTRL``        RW     0         [0] enable, [1] load keys (write 1 to start, reads 0)
-0x28   ``STATUS``      RO/W1C 0         [0] keys valid, [2:1] state, [3] alignment error,
-                                        [4] refused access, [5] key expansion busy
-====== =============== ====== ========= =====================================================
+====== ================= ====== ========= =====================================================
+Offset Name              Access Reset     Bits
+====== ================= ====== ========= =====================================================
+0x00   ``KEY0``          WO     0         session key [127:96], AES byte 0 in bits [31:24]
+0x04   ``KEY1``          WO     0         session key [95:64]
+0x08   ``KEY2``          WO     0         session key [63:32]
+0x0C   ``KEY3``          WO     0         session key [31:0]
+0x10   ``IV_HI``         RW     0         IV [63:32]
+0x14   ``IV_LO``         RW     0         IV [31:0]
+0x18   ``STREAM_CTR``    RW     0         [31:0] stream counter
+0x1C   ``FRAME_LO``      RW     0         initial frame number [31:0]
+0x20   ``FRAME_HI``      RW     0         [6:0] initial frame number [38:32]
+0x24   ``CTRL``          RW     0         [0] enable, [1] load keys (write 1 to start, reads 0)
+0x28   ``STATUS``        RO/W1C 0         [0] keys valid, [2:1] state, [3] alignment error,
+                                          [4] refused access, [5] key expansion busy
+0x2C   ``NEXT_FRAME_LO`` RO     0         next frame number [31:0] (section 5.3)
+0x30   ``NEXT_FRAME_HI`` RO     0         [6:0] next frame number [38:32]
+====== ================= ====== ========= =====================================================
 
 ``STATUS[2:1]`` is 0 for disabled, 1 for waiting and 2 for running. Bits
 3 and 4 are sticky and cleared by writing 1. Bits 0, 1, 2 and 5 ignore
@@ -311,7 +315,75 @@ completes. It is cleared by an accepted key write, an accepted load keys
 reset. ``STATUS[5]`` is set from an accepted load keys until that
 expansion completes or is abandoned by a BIST run.
 
-5.3 Refused writes
+5.3 Next frame number
+---------------------
+
+``NEXT_FRAME_HI`` and ``NEXT_FRAME_LO`` read the number of the next frame
+that the stream will begin, 39 bits counted modulo 2^39. It is the
+number that the counter blocks of that frame carry (section 6). Its value
+in each state of the stream is given below.
+
+=============================================== =================================================
+Condition                                       Next frame number
+=============================================== =================================================
+disabled, and in every cycle of a BIST run      the initial frame number (``FRAME_HI``,
+                                                ``FRAME_LO``), from the cycle after either is
+                                                written
+waiting, before its first frame start           the initial frame number
+running                                         one more than the number of the last frame the
+                                                stream began
+waiting after an alignment error                unchanged by the error: one more than the number
+                                                of the last frame the stream began, or the
+                                                initial frame number if it began none
+after a core reset                              0, because ``FRAME_HI`` and ``FRAME_LO`` are 0
+after a register-port reset                     unchanged, because the core is not reset
+=============================================== =================================================
+
+The count advances when a frame-start word that begins a frame of the
+stream leaves the input register. For a word accepted at edge T that is
+edge T+1. A frame start held after an alignment error (section 7.3)
+leaves at its release, so a read during the hold returns the number that
+the held word will take, and a read after the release returns one more.
+A frame start that begins no frame of the stream leaves the count
+unchanged. That is the case while the stream is waiting and block 0 is
+not in its prefetch register, and for an early frame start that is not
+held (section 7.3). Clearing enable and the start of a BIST run in the
+same cycle as a frame start win over it.
+
+A read returns the register as it stands in the ``clk`` cycle in which
+the core carries out the read, so a read in the cycle in which the
+frame-start word leaves the input register returns the old number, and
+a read in any later cycle the new one. The host cannot see that cycle,
+so near a frame start either number can be read, never a mix of the
+two.
+
+The two halves are separate reads, and a carry from bit 31 into bit 32
+between them can tear the value. Software reads ``NEXT_FRAME_HI``, then
+``NEXT_FRAME_LO``, then ``NEXT_FRAME_HI`` again, and repeats the three
+reads if the two values of ``NEXT_FRAME_HI`` differ. Writes to both
+registers and to ``REVISION`` are ignored without a flag.
+
+5.4 Revisions
+-------------
+
+``REVISION`` tells the revisions of the block apart, because ``ID`` is
+the same for both. Release 1.2 is revision 0 and release 1.3 is revision
+1. The registers added in revision 1 are listed below. In revision 0
+their addresses are unmapped, so ``REVISION`` reads 0 there and the next
+frame number cannot be read.
+
+================= ========= ==========================================
+Register          Address   Revision 0
+================= ========= ==========================================
+``REVISION``      0x0014    unmapped, reads 0
+``NEXT_FRAME_LO`` 0x2C      unmapped, reads 0
+``NEXT_FRAME_HI`` 0x30      unmapped, reads 0
+================= ========= ==========================================
+
+Every other register, port and rule of this document is the same in both
+revisions.
+
+5.5 Refused writes
 ------------------
 
 A refused write leaves the register unchanged and sets the refused flag
@@ -437,7 +509,9 @@ that caused the error.
 
 Either way the streams that were running restart on the frame number
 that the source sends, one more than that of the last frame start they
-accepted.
+accepted. An early frame start that causes an error while no stream is
+running or recovering from an earlier error is not held and starts no
+stream, so waiting streams start at a later frame start.
 
 7.4 Output rule
 ---------------
@@ -540,6 +614,11 @@ gives the rule that holds for either order.
      - The order is free. The core takes the read data at one ``clk``
        edge, so the read returns every bit either before or after the
        update, never a mix of the two.
+   * - Read of ``NEXT_FRAME_LO`` or ``NEXT_FRAME_HI`` and a frame start
+       that advances the count
+     - The order is free. The read returns the number before or after
+       the advance (5.3). During a held frame start it returns the number
+       before.
    * - Alignment error and a W1C write of its flag in one cycle
      - The sticky bit (``GSTATUS[0]``, ``STATUS[3]``) stays set.
    * - ``FRAME_LEN`` write while any stream is enabled
@@ -656,7 +735,7 @@ starts or a core reset. A run, once started, always completes, even if
 ``bist_en`` falls before the end. The core stays stopped until the run has
 finished and ``bist_en`` is low, and then resumes with every stream
 disabled and keys invalid. The register port stays available during a
-run, with the refusals of section 5.3.
+run, with the refusals of section 5.5.
 
 A core reset abandons a run. If ``bist_en`` is still high when the core
 leaves reset, a new run starts. ``bist_en`` must be low while
