@@ -85,12 +85,13 @@ clean-flow:
 include flow/checks.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------
 # Model and continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: model-test cases signoff-ci ci
+.PHONY: model-test cases signoff-ci eco-signoff-ci ci
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -101,15 +102,30 @@ cases:
 signoff-ci:
 	signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 
-ci: model-test signoff-ci ci-flow
+# the revision-1 sources, patched from eco/
+eco-signoff-ci: $(ECO)/design.json
+	signoff run signoff/hrc_cipher_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-eco-ci
+
+ci: model-test eco-model-test signoff-ci eco-signoff-ci ci-flow
 
 # ----------------------------------------------------------------------
-# Sign-off of the routed block
+# Sign-off of the routed block and of its revision-1 ECO
 # ----------------------------------------------------------------------
 
-# Every check runs even after a failure; the target fails if any did.
-.PHONY: signoff
+# Every check runs even after a failure; a target fails if any did. The
+# ECO is built while the base's checks run, because its stages need only
+# the base's final database.
+.PHONY: signoff signoff-base signoff-eco eco-build
 signoff: gds
+	@status=0; \
+	mkdir -p $(ECO_LOGS); \
+	$(MAKE) eco-build > $(ECO_LOGS)/build.log 2>&1 & eco_build=$$!; \
+	$(MAKE) signoff-base || status=1; \
+	wait $$eco_build || { status=1; tail -20 $(ECO_LOGS)/build.log; }; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: gds
 	@status=0; \
 	signoff run signoff/hrc_cipher.toml -j 8 || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW)/final.odb || status=1; \
@@ -118,4 +134,19 @@ signoff: gds
 	    XCHECK_NETLIST=$(FLOW)/final.odb || status=1; \
 	$(MAKE) ir-em POWER_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) tm2-spacing POWER_GDS=$(FLOW)/final.gds || status=1; \
+	exit $$status
+
+eco-build: eco-gds eco-synth $(ECO)/design.json $(ECO)/final.png
+
+signoff-eco: eco-build
+	@status=0; \
+	signoff run signoff/hrc_cipher_eco.toml -j 8 || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(ECO)/final.odb || status=1; \
+	$(MAKE) eco-congestion || status=1; \
+	$(MAKE) dft-checks CHECKS_FLOW=$(ECO) CHECKS_DIR=$(ECO)/dft SCAN_NETLIST=$(ECO)/final.odb \
+	    SCAN_REPORT=$(FLOW)/reports/5_gpl_scan_chains.txt BIST_NETLIST=$(ECO)/final.odb \
+	    XCHECK_NETLIST=$(ECO)/final.odb XCHECK_DESIGN=$(ECO)/design.json || status=1; \
+	$(MAKE) ir-em POWER_DB=$(ECO)/final.odb POWER_DIR=$(ECO)/power || status=1; \
+	$(MAKE) tm2-spacing POWER_GDS=$(ECO)/final.gds POWER_DIR=$(ECO)/power || status=1; \
+	$(MAKE) sram-slew SLEW_FLOW=$(ECO) || status=1; \
 	exit $$status

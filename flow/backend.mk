@@ -90,12 +90,12 @@ KLAYOUT_TECH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 export CELL_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export SRAM_GDS  = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-.PHONY: cts grt drt eco antenna gds final congestion
+.PHONY: cts grt drt repair antenna gds final congestion
 
 cts:   $(FLOW)/7_cts.odb
 grt:   $(FLOW)/8_grt.odb
 drt:   $(FLOW)/9_drt.odb
-eco:   $(FLOW)/10_eco.odb
+repair: $(FLOW)/10_eco.odb
 antenna: $(FLOW)/11_antenna.odb
 gds:   $(FLOW)/final.gds
 final: gds $(FLOW)/final.png
