@@ -38,8 +38,11 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/* model/*.py tests/*.p
 	done
 	touch $@
 
+# bench runs that the testbench patch adds
+ECO_TESTS = next_frame
+
 $(ECO)/design.json: $(ECO_SRC)/applied design.json scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@ $(foreach test,$(ECO_TESTS),--test $(test))
 
 # ----------------------------------------------------------------------
 # Patched reference model
