@@ -388,3 +388,100 @@ the netlist (the specification, section 8.3), the floorplan check holds
 the die to the frozen outline and prints the starting utilization beside
 the frozen figure without judging it, and utilization at floorplan no
 longer stands as a pending item.
+
+4. Revision 1
+=============
+
+The plan of revision 1 (specification, section 11) was checked the same
+way before its patches were written, with the implemented release 1.2
+design at hand. Four faults were shown, and the interface work found a
+fifth. Each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The read-data register's fan-in cone holds every readable
+       register, about 789 cells in the base and 1,005 patched. Copying
+       it into the layout and sweeping the old one removes about 711
+       start cells with synthesis names, which the frozen placement
+       item reports and no narrow exception can name, and reroutes the
+       nets of about 600 registers.
+     - high
+     - An OR stage at each of the 32 D inputs of the read-data
+       register: the new next state is the old one ORed with the
+       address-gated next-frame bits and the revision bit. It is exact
+       because release 1.2 reads 0 at the new addresses. No start cell
+       is removed.
+     - Sign-off frozen on the ECO database (cells removed 0, goal) and
+       equiv and rtl on the ECO netlist, configuration
+       ``hrc_cipher_eco``.
+   * - E2
+     - The worst clock pin of release 1.2 (143.6 ps at typical) hangs on
+       a buf_4 leaf over 578 um. The 120 ps target needs that leaf
+       sized, which the frozen clock-tree item reports as a change, and
+       a wider cell without room beside it is moved, which the
+       placement item reports.
+     - medium
+     - Resized cells stay locked at their origin where the wider cell
+       fits. Each resized clock cell and each moved cell is listed as
+       an exception of the frozen table with its reason.
+     - Sign-off frozen on the ECO database, its clock-tree, placement
+       and listed items.
+   * - E3
+     - With a revision in ``ID[7:4]`` the register reads 0x4852_4312,
+       the testbench and software take 18 round units from ``ID[7:0]``,
+       and the workload's engine-share bound becomes 42.67 bits a
+       cycle, so that check can no longer fail. The bench's unmapped
+       list also holds 0x012C, which becomes ``NEXT_FRAME_LO`` of
+       stream 0.
+     - medium
+     - ``ID`` is unchanged. A read-only ``REVISION`` register at 0x0014
+       reads 1; release 1.2 reads 0 there as unmapped. The bench patch
+       takes 0x0014 and the new offsets off its unmapped list.
+     - ``test=workload`` with 2 units and its share bound, and
+       ``test=regs`` with the new addresses, on the patched RTL and the
+       ECO netlist.
+   * - E4
+     - After an early frame start the word is held in the input
+       register until every recovering stream has block 0 ready, for
+       tens of cycles. The next-frame register advances only when the
+       word leaves, so a read during the hold returns N, not the N+1
+       that "the number that the next accepted frame start will take"
+       implies, in exactly the resynchronization case the register is
+       for.
+     - low
+     - The register reads the number of the next frame the stream will
+       begin, and the count advances when the frame-start word leaves
+       the input register, at its release for a held word (interface,
+       section 5.3).
+     - ``test=next_frame``: 45 reads at increasing delays after an early
+       frame start, N inside the hold and N+1 after the release.
+   * - E5
+     - Interface section 7.3 said that the first frame start after an
+       error, including an early frame start that caused it, is held
+       and that waiting streams with block 0 ready run from it. When no
+       stream is running or recovering, the RTL neither holds that word
+       nor starts a stream on it, so the next frame number of a waiting
+       stream stays at its initial number.
+     - low
+     - The interface now says so (sections 5.3 and 7.3). Revision 0 has
+       the same behaviour, and no RTL change is needed.
+     - ``test=next_frame``, the late-word and early-start cases without
+       a frame begun, which accept either outcome and require a frame
+       begun at the next frame start.
+
+Checked and found sound: the new read path at the slow corner (about
+4 ns unbuffered against 6.5 ns), the register's value in every stream
+state, the HI, LO, HI rule, writes to the new offsets staying ignored,
+the read-data crossing and scan chains unchanged (no flop added), the
+timing step's bounds (0.16 ns at slow is about 105 ps at typical, 0.55
+ns is 7.6% under 0.5952 ns), utilization, and the equivalence of a patch
+that changes only the read-data register's next state.
+

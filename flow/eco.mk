@@ -38,11 +38,10 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/* model/*.py tests/*.p
 	done
 	touch $@
 
-# bench runs that the testbench patch adds
-ECO_TESTS = next_frame
-
+# The sign-off limits allow 12 bench runs, so test=regs of the patched
+# bench also carries out the next-frame checks.
 $(ECO)/design.json: $(ECO_SRC)/applied design.json scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@ $(foreach test,$(ECO_TESTS),--test $(test))
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@
 
 # ----------------------------------------------------------------------
 # Patched reference model

@@ -19,7 +19,6 @@ def main():
     parser.add_argument("design")
     parser.add_argument("source", help="folder holding the patched rtl, tb and model")
     parser.add_argument("output")
-    parser.add_argument("--test", action="append", default=[], help="bench run added by the patches")
     args = parser.parse_args()
 
     with open(args.design) as file:
@@ -29,7 +28,6 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
     bench["inc"] = [moved(path + "/", args.source).rstrip("/") for path in bench["inc"]]
-    bench["plusargs"] = bench["plusargs"] + [f"+test={name}" for name in args.test]
     design["model"] = moved(design["model"], args.source)
 
     with open(args.output, "w") as file:
