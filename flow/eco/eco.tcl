@@ -46,7 +46,9 @@ proc cell_places {} {
 # ----------------------------------------------------------------------
 
 # One cell, its inputs given as pin and net pairs; returns its new
-# output net. Names start with eco_read_.
+# output net. The cell is named eco_read_NAME and its output net
+# eco_read_NAME_net, because a Verilog netlist cannot give a cell and a
+# net one name.
 proc add_gate {master_name name args} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -58,7 +60,7 @@ proc add_gate {master_name name args} {
         if {$iterm eq "NULL"} { error "add_gate: $master_name has no pin $pin" }
         $iterm connect $net
     }
-    set output [odb::dbNet_create $block eco_read_$name]
+    set output [odb::dbNet_create $block eco_read_${name}_net]
     set connected 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
