@@ -113,16 +113,15 @@ ci: model-test eco-model-test signoff-ci eco-signoff-ci ci-flow
 # ----------------------------------------------------------------------
 
 # Every check runs even after a failure; a target fails if any did. The
-# ECO is built while the base's checks run, because its stages need only
-# the base's final database.
+# base's checks run while the ECO, which needs only the base's final
+# database, is built and checked; the base's log follows at the end.
 .PHONY: signoff signoff-base signoff-eco eco-build
 signoff: gds
 	@status=0; \
-	mkdir -p $(ECO_LOGS); \
-	$(MAKE) eco-build > $(ECO_LOGS)/build.log 2>&1 & eco_build=$$!; \
-	$(MAKE) signoff-base || status=1; \
-	wait $$eco_build || { status=1; tail -20 $(ECO_LOGS)/build.log; }; \
+	$(MAKE) signoff-base > $(LOGS)/signoff-base.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-eco || status=1; \
+	wait $$base || status=1; \
+	cat $(LOGS)/signoff-base.log; \
 	exit $$status
 
 signoff-base: gds

@@ -99,7 +99,22 @@ diff -ru a/tb/hrc_cipher_tests.svh b/tb/hrc_cipher_tests.svh
      reg_write(stream_addr(1, OFFSET_CTRL), 32'h3);
      expect_refused(1, "load_keys while enabled");
      reg_expect(stream_addr(1, OFFSET_CTRL), 32'h1, 32'hffff_ffff, "CTRL after refused load_keys");
-@@ -1172,3 +1195,555 @@
+@@ -400,6 +423,14 @@
+     reg_write(stream_addr(1, OFFSET_CTRL), 32'h1);
+     expect_refused(1, "enable after a key write");
+     reg_expect(stream_addr(1, OFFSET_KEY0 + 16'h8), 32'h0, 32'hffff_ffff, "KEY2 write-only");
++
++    // Both resets are pulsed and the fuse bank set to answer at once, so that the next frame checks that
++    // follow in this run start as after power-up.
++    fuse_delay = 0;
++    pulse_resets(1, 1);
++    wait_cycles(4);
++    expect_reset_registers("before the next frame checks");
++    check_next_frame();
+   endtask
+ 
+   // ----------------------------------------------------------------------
+@@ -1172,3 +1203,560 @@
      wait_drained(100000);
      ready_percent = '{100, 100};
    endtask
@@ -467,20 +482,20 @@ diff -ru a/tb/hrc_cipher_tests.svh b/tb/hrc_cipher_tests.svh
 +                     after_release));
 +  endtask
 +
-+  task automatic run_next_frame();
++  // Next frame checks from reset values
++  task automatic check_next_frame();
 +    logic [38:0] expected[3];
 +    logic [38:0] zero[3];
 +
-+    power_up();
 +    source_gap_percent = 0;
 +    ready_percent = '{100, 100};
 +    zero = '{39'h0, 39'h0, 39'h0};
 +
-+    // revision and power-up values
++    // revision and reset values
 +    reg_write(ADDR_REVISION, 32'h0);
 +    reg_expect(ADDR_REVISION, REVISION_VALUE, 32'hffff_ffff, "REVISION after a write");
 +    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
-+    expect_next_frames(zero, "after power-up");
++    expect_next_frames(zero, "after reset");
 +    wait_fuse_loaded();
 +
 +    // disabled
@@ -654,4 +669,9 @@ diff -ru a/tb/hrc_cipher_tests.svh b/tb/hrc_cipher_tests.svh
 +    expect_next_frames(init_frame, "after BIST");
 +    #(2.1);
 +    bist_en = 0;
++  endtask
++
++  task automatic run_next_frame();
++    power_up();
++    check_next_frame();
 +  endtask
