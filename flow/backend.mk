@@ -118,13 +118,14 @@ $(FLOW)/11_antenna.odb: $(FLOW)/10_eco.odb flow/11_antenna.tcl flow/backend.tcl
 # The router's congestion map of the global-route database, with the
 # figures of the strip beside each macro column, held to the routing rule
 # of the specification (section 7.1): no gcell over 100% in the strips or
-# bands. The heat map is filled only in the GUI, which runs off-screen.
+# bands. The heat map is filled only in the GUI, which runs off-screen
+# and stays open after an error, so a time-out ends it.
 congestion: $(FLOW)/congestion/congestion.txt
 
 $(FLOW)/congestion/congestion.txt: $(FLOW)/8_grt.odb scripts/congestion_dump.tcl scripts/congestion_map.py
 	rm -rf $(FLOW)/congestion
 	QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=8_grt CONGESTION_OUT=$(FLOW)/congestion \
-	    openroad -gui -threads $(THREADS) -no_init -no_splash -log $(LOGS)/congestion.log scripts/congestion_dump.tcl
+	    timeout 1800 openroad -gui -threads $(THREADS) -no_init -no_splash -log $(LOGS)/congestion.log scripts/congestion_dump.tcl
 	$(PYTHON) scripts/congestion_map.py $(FLOW)/congestion --rule
 
 $(FLOW)/final.gds: $(FLOW)/11_antenna.odb scripts/stream_gds.py

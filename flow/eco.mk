@@ -137,5 +137,15 @@ eco-congestion: $(ECO)/congestion/congestion.txt
 $(ECO)/congestion/congestion.txt: $(ECO)/5_fill.odb scripts/congestion_dump.tcl scripts/congestion_map.py
 	rm -rf $(ECO)/congestion
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(ECO) CONGESTION_STAGE=final CONGESTION_OUT=$(ECO)/congestion \
-	    openroad -gui -threads $(THREADS) -no_init -no_splash -log $(ECO_LOGS)/congestion.log scripts/congestion_dump.tcl
+	    timeout 1800 openroad -gui -threads $(THREADS) -no_init -no_splash -log $(ECO_LOGS)/congestion.log scripts/congestion_dump.tcl
 	$(PYTHON) scripts/congestion_map.py $(ECO)/congestion --rule
+
+# ----------------------------------------------------------------------
+# Hand-off views of the ECO database
+# ----------------------------------------------------------------------
+
+# The hand-off rules read FLOW_DIR. The ECO's final files are marked old
+# (-o) so that the base's stage rules never try to remake them there.
+.PHONY: eco-handoff
+eco-handoff: $(ECO)/final.gds
+	$(MAKE) handoff FLOW_DIR=$(ECO) $(foreach file,final.odb final.gds final.spef final_slow.spef final_fast.spef,-o $(ECO)/$(file))
