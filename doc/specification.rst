@@ -673,11 +673,15 @@ that database as a functional ECO:
    bit. The stage decodes the address (22 cells), forms one inverted
    term for each stream and bit beside the counters (a22oi for bits 0
    to 6, which also carry ``NEXT_FRAME_HI``, nand2 above), joins the
-   three terms in a nand3 and ORs the result into the old next state,
-   182 cells in all. No start cell is removed. The new cells are placed
-   at the mean of their nets' centres and legalized with every start
-   cell locked, and only the nets of new cells and the 32 old next-state
-   nets are routed again.
+   three terms in a nand3 and ORs the result into the old next state.
+   Each low select drives its 32 terms through four buffers, and a
+   tapped address or next-frame net that the new loads would take over
+   the fanout limit of 8 passes them through a buffer of its own, 199
+   cells in all. No start cell is removed. The new cells are placed at
+   the mean of their nets' centres and legalized with every start cell
+   locked, and only the nets of new cells, the 32 old next-state nets
+   and the two nets that gave a load to a fanout buffer are routed
+   again.
 4. Antenna repair places diodes with every other cell locked.
 5. The timing step sizes cells toward a setup margin of 0.12 ns at the
    slow corner, and sizes up the driver of every SRAM input over

@@ -20,8 +20,8 @@ eco-hold:    $(ECO)/4_hold.odb
 eco-fill:    $(ECO)/5_fill.odb
 eco-gds:     $(ECO)/final.gds
 
-$(ECO_LOGS):
-	mkdir -p $@ $(ECO)/reports
+$(ECO_LOGS) $(ECO)/reports:
+	mkdir -p $@
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -56,7 +56,7 @@ eco-model-test: $(ECO_SRC)/applied
 # Patched synthesis, the reference netlist of the ECO
 # ----------------------------------------------------------------------
 
-$(ECO)/1_synth.v: $(ECO_SRC)/applied flow/1_synth.tcl $(ABC_SCRIPT) flow/settings.mk | $(ECO_LOGS)
+$(ECO)/1_synth.v: $(ECO_SRC)/applied flow/1_synth.tcl $(ABC_SCRIPT) flow/settings.mk | $(ECO_LOGS) $(ECO)/reports
 	FLOW_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" $(ECO_TIMED) yosys -q -l $(ECO_LOGS)/1_synth.log -c flow/1_synth.tcl
 	$(PYTHON) scripts/count_cells.py $(ECO)/reports/1_synth_cells.txt | tee $(ECO)/reports/1_synth_count.txt
 
@@ -82,7 +82,7 @@ export TIMING_ROUNDS      = 2
 ECO_OPENROAD = FLOW_DIR=$(ECO) $(ECO_TIMED) $(ROUTE_OPENROAD)
 ECO_COMMON   = flow/eco/eco.tcl flow/backend.tcl flow/common.tcl
 
-$(ECO)/1_patch.odb: $(ECO_START) flow/eco/1_patch.tcl $(ECO_COMMON) | $(ECO_LOGS)
+$(ECO)/1_patch.odb: $(ECO_START) flow/eco/1_patch.tcl $(ECO_COMMON) | $(ECO_LOGS) $(ECO)/reports
 	$(ECO_OPENROAD) -log $(ECO_LOGS)/1_patch.log flow/eco/1_patch.tcl
 
 $(ECO)/2_antenna.odb: $(ECO)/1_patch.odb flow/eco/2_antenna.tcl $(ECO_COMMON)

@@ -25,8 +25,10 @@ gds   = "build/eco/final.gds"
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the timing step sizes clock leaves in place where the wider buffer fits, and moves only those that do not"
+except = ["gated_leaf_10", "gated_leaf_24", "gated_leaf_26", "gated_leaf_39", "gated_leaf_48", "gated_leaf_54",
+          "gated_leaf_60", "gated_leaf_67", "gated_leaf_216", "gated_leaf_217", "gated_leaf_453", "gated_leaf_471",
+          "register_leaf_0", "register_leaf_6", "register_leaf_97", "_49142_"]
+reason = "the timing step sizes up the clock leaves whose register clock pins exceed 0.16 ns at the slow corner (buf_4 to buf_8, toward 120 ps at typical); where the wider cell has no room at its origin, the leaf and one sized logic cell (_49142_) move to the nearest free sites"
 
 # ----------------------------------------------------------------------
 # Modes
