@@ -135,7 +135,7 @@ signoff-base: gds
 	$(MAKE) tm2-spacing POWER_GDS=$(FLOW)/final.gds || status=1; \
 	exit $$status
 
-eco-build: eco-gds eco-synth $(ECO)/design.json $(ECO)/final.png
+eco-build: eco-gds eco-synth $(ECO)/design.json $(ECO)/final.png $(ECO)/patch.png
 
 signoff-eco: eco-build
 	@status=0; \

@@ -105,6 +105,10 @@ $(ECO)/final.gds: $(ECO)/5_fill.odb scripts/stream_gds.py
 $(ECO)/final.png: $(ECO)/final.gds scripts/gds_image.py
 	$(PYTHON_EXE) scripts/gds_image.py $< $@ $(KLAYOUT_TECH)/sg13g2.lyp
 
+# placement with the patch's cells marked
+$(ECO)/patch.png: $(ECO)/5_fill.odb scripts/patch_image.py
+	$(PYTHON_EXE) scripts/patch_image.py $(ECO)/final.def $@ --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
 # written with 11_antenna.odb by the base's last routed stage
 $(FLOW)/final.odb: $(FLOW)/11_antenna.odb ;
 
