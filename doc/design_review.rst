@@ -485,3 +485,9 @@ timing step's bounds (0.16 ns at slow is about 105 ps at typical, 0.55
 ns is 7.6% under 0.5952 ns), utilization, and the equivalence of a patch
 that changes only the read-data register's next state.
 
+Rows E1 to E5 are closed by run r14d (release 1.3): sign-off of
+``hrc_cipher_eco`` passed frozen (7 of 7 items, no start cell removed,
+the 16 listed exceptions), equiv and rtl (6 of 6 each), bench (16 of 16
+items, the next-frame checks inside ``test=regs``) and gatesim (24 of
+24) on the ECO netlist.
+

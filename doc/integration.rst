@@ -15,7 +15,8 @@ clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
 modes: functional (``func``), scan shift (``shift``, both clocks at
 20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
 level of 46,819 cells after synthesis (48,124 placed in the final
-database of run r13b, release 1.2) and ten SRAM macros, on a rectangular
+database of run r13b, release 1.2; revision 1 of release 1.3 adds 199)
+and ten SRAM macros, on a rectangular
 outline of 2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
 the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
 and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
@@ -89,9 +90,12 @@ arrival. The ten macro clock pins are clocked ahead of the registers
 on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
 not counted in the mean.
 
-The insertion delays of run r13b (release 1.2) are listed below, from
-the final database after the routed repair, extracted with the kit's
-rules. The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and
+The insertion delays of run r14d, revision 1 (release 1.3), are listed
+below, from the ECO's final database, extracted with the kit's rules.
+The means lie within 2 ps of those of release 1.2 (run r13b), because
+the ECO keeps the clock tree and only sizes 15 of its leaves; the
+earliest ``clk`` register at the fast corner comes 8 ps later (0.773 ns
+in r13b). The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and
 25 C, and the fast corner 1.32 V and -40 C (-55 C for the macros). The
 minimum and maximum come from the flow, which reports the slow and fast
 corners; the typical mean comes from the sign-off run. ``up_ready`` is
@@ -102,14 +106,14 @@ build*, section 2), and it is the maximum below.
 =========== ======== ========= =========== ========== ========== ======
 Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
 =========== ======== ========= =========== ========== ========== ======
-``clk``     slow     4,913     2.104       1.959      2.313      r13b
-``clk``     typical  4,913     1.301       not        not        r13b
+``clk``     slow     4,913     2.103       1.959      2.313      r14d
+``clk``     typical  4,913     1.300       not        not        r14d
                                            reported   reported
-``clk``     fast     4,913     0.849       0.773      0.929      r13b
-``reg_clk`` slow     88        0.515       0.508      0.525      r13b
-``reg_clk`` typical  88        0.318       not        not        r13b
+``clk``     fast     4,913     0.848       0.781      0.929      r14d
+``reg_clk`` slow     88        0.517       0.511      0.526      r14d
+``reg_clk`` typical  88        0.320       not        not        r14d
                                            reported   reported
-``reg_clk`` fast     88        0.208       0.204      0.213      r13b
+``reg_clk`` fast     88        0.209       0.205      0.214      r14d
 =========== ======== ========= =========== ========== ========== ======
 
 The mean of ``clk`` at the slow corner was 2.411 ns in release 1.0 (run
@@ -413,34 +417,33 @@ the 2.6 ns budgets of section 6.
 9. Sign-off figures
 ===================
 
-The block is signed off in release 1.2: ``make signoff`` on the build of
-run r13b (commit 7f9f9db, run record r13) read SIGNOFF PASS with the
-project's own checks passing, and so did ``signoff run --release`` on
-that build. The table below holds its figures; the worst of the three
-modes is given at each corner.
+Release 1.3 is revision 1, built as an ECO on release 1.2's database
+(section 11). The table below holds the sign-off figures of both
+configurations on the build of run r14d: ``hrc_cipher`` signs off the
+base, whose database is release 1.2's (the same netlist, DEF and GDS as
+run r13b), and ``hrc_cipher_eco`` the ECO. The worst of the three modes
+is given at each corner.
 
-================================== =========== ======================================== ======
-Figure                             Limit       Value                                    Run
-================================== =========== ======================================== ======
-Setup slack, slow corner           >= 0        +0.046 ns                                r13b
-Setup slack, typical corner        >= 0        +1.394 ns                                r13b
-Setup slack, fast corner           >= 0        +2.075 ns                                r13b
-Hold slack, slow corner            >= 0        +0.120 ns                                r13b
-Hold slack, typical corner         >= 0        +0.066 ns                                r13b
-Hold slack, fast corner            >= 0        +0.037 ns                                r13b
-Port skew                          <= 0.5 ns   0.210 ns                                 r13b
-Clock skew, ``clk``, slow corner   none        0.355 ns, routed                         r13b
-Clock-pin slew, typical corner     <= 150 ps   143.6 ps                                 r13b
-Slew, capacitance and fanout       Liberty     0 pins over at every corner              r13b
-Power, bounding load               none        144.9 mW (workload and each macro's      r13b
-                                               BIST draw), clock network 8.9 mW
-Static IR drop, bounding load      <= 1.6%     1.450% VDD (17.4 mV), 1.113% VSS         r13b
-Static IR drop, peak load          <= 24 mV    19.74 mV VDD, 15.23 mV VSS               r13b
-DRC                                clean       clean                                    r13b
-LVS                                clean       clean                                    r13b
-Verdict                            SIGNOFF     PASS, ``make signoff`` and release run   r13b
-                                   PASS
-================================== =========== ======================================== ======
+================================== =========== ========================= ========================= ======
+Figure                             Limit       Base (revision 0)         ECO (revision 1)          Run
+================================== =========== ========================= ========================= ======
+Setup slack, slow corner           >= 0        +0.046 ns                 +0.199 ns                 r14d
+Setup slack, typical corner        >= 0        +1.394 ns                 +1.395 ns                 r14d
+Setup slack, fast corner           >= 0        +2.075 ns                 +2.075 ns                 r14d
+Hold slack, slow corner            >= 0        +0.120 ns                 +0.127 ns                 r14d
+Hold slack, typical corner         >= 0        +0.066 ns                 +0.073 ns                 r14d
+Hold slack, fast corner            >= 0        +0.037 ns                 +0.037 ns                 r14d
+Port skew                          <= 0.5 ns   0.210 ns                  0.211 ns                  r14d
+Clock skew, ``clk``, slow corner   none        0.355 ns                  0.355 ns                  r14d
+Clock-pin slew, typical corner     <= 150 ps   143.6 ps                  98.3 ps                   r14d
+Slew, capacitance and fanout       Liberty     0 pins over               0 pins over               r14d
+Worst SRAM input slew, slow        0.5952 ns   0.5673 ns (4.7% under)    0.5452 ns (8.4% under)    r14d
+Power, bounding load               none        144.9 mW                  144.9 mW                  r14d
+Static IR drop, bounding load      <= 1.6%     1.450% VDD                1.450% VDD                r14d
+Static IR drop, peak load          <= 24 mV    19.74 mV VDD              19.75 mV VDD              r14d
+DRC                                clean       clean                     clean                     r14d
+LVS                                clean       clean                     clean                     r14d
+================================== =========== ========================= ========================= ======
 
 The standard cells of the final database are summarized below by kind
 (the project's area ledger, run record r13). Release 1.1 (run r12c) had
@@ -472,7 +475,8 @@ typical, and 13 slew and 1 capacitance pins were over at the slow corner.
 
 ``make handoff`` writes the views below into ``$(FLOW)/handoff/`` from the final
 database of a flow directory, and then reads each one back with the tool that
-consumes it. The target fails on any error, and on any warning other than
+consumes it. ``make eco-handoff`` does the same for the ECO's final database
+into ``build/eco/handoff/``; those are the views of release 1.3. The target fails on any error, and on any warning other than
 ORD-2011 (a LEF master without a Liberty cell), which is expected because the
 netlist read-back loads the LEF views only.
 
@@ -544,3 +548,33 @@ whose mean insertion is 0.31 ns lower at the slow corner. The cells are
 timed by the standard-cell Liberty of OpenROAD-flow-scripts' ihp-sg13g2
 platform, which the sign-off command reads, and the SRAM macros by the kit's
 Liberty, at -55 C at the fast corner while the cells are at -40 C.
+
+11. Revision 1
+==============
+
+Release 1.3 is revision 1 of the block. It adds three read-only
+registers: ``NEXT_FRAME_LO`` and ``NEXT_FRAME_HI`` of each stream
+(offsets 0x2C and 0x30) read the number of the next frame the stream
+will begin, and ``REVISION`` (0x0014) reads 1, where release 1.2 reads 0
+(*Ochre-HRC cipher block: interface*, sections 5.3 and 5.4). ``ID`` is
+unchanged. Software reads ``NEXT_FRAME_HI``, ``NEXT_FRAME_LO`` and
+``NEXT_FRAME_HI`` again, and repeats the three reads if the two values of
+``NEXT_FRAME_HI`` differ.
+
+For chip integration the change is as follows.
+
+==================================== ==============================================
+Item                                 Revision 1 against release 1.2
+==================================== ==============================================
+Ports, pin shapes and pin order      unchanged
+Outline, keep-out, supply taps       unchanged
+Clocks, modes and constraints        unchanged; the SDC views are the same
+Scan chains and test procedure       unchanged, no flop added
+Clock insertion                      means within 2 ps (section 3)
+Cells                                199 added, 18 resized, 7 moved, none removed
+Layout, netlist, parasitics          new views from the ECO's database
+Timing models                        new views; the register port's read path
+                                     stays inside the block
+Power and IR drop                    144.9 mW at the bounding load, as before
+==================================== ==============================================
+

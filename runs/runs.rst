@@ -58,6 +58,12 @@ r13a  3727398      global route  2            -0.365    -0.938    +0.041      3 
 q2    72cf099*     global route  2            -0.046    -0.046    +0.041      1          not run   733,693
 q4    72cf099*     global route  2            +0.089    0.000     +0.053      0          not run   728,750
 r13b  7f9f9db      GDS, release  2            +0.046    0.000     +0.037      0          0         729,108
+r14a  b9b1cbf      GDS, base     2            +0.046    0.000     +0.037      0          0         729,108
+p1    1496188*     ECO routed    2            +0.219    0.000     +0.040      0          0         not recorded
+p2    1496188*     ECO GDS       2            +0.199    0.000     +0.037      0          0         731,004
+r14c  44954c7      ECO patch     2            not run   not run   not run     not run    not run   not recorded
+s3    a62f059*     ECO GDS       2            +0.199    0.000     +0.037      0          0         731,004
+r14d  a62f059      GDS, ECO      2            +0.199    0.000     +0.037      0          0         731,004
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -104,3 +110,14 @@ From r03 on, timing is with the kit's extraction rules (OpenRCX) and
 propagated clocks; r01 and r02 used the wire estimate of the technology
 LEF with ideal clocks, which reads about 2.9 ns more optimistic on the
 same placement.
+
+Runs r14a to r14d are described in run record r14. Run r14a rebuilt the
+base with ``make signoff`` and gave r13b's layout and figures; the
+rows p1 to r14d give the revision-1 ECO, built on a base database: p1
+and p2 on r13b's, at 8 and 4 routing threads, p1 with the scripts of
+1496188 before their fanout buffers and p2 with those of 1496188, its
+new nets renamed in place before sign-off; s3 on r14a's, in a trial folder; r14c stopped
+in the ECO's patch stage; and r14d, ``make signoff`` on a clean checkout,
+is the release 1.3 build. Their setup and hold are sign-off's but those
+of p1, which are the flow's.
+

@@ -10,31 +10,73 @@ level of about 47,000 cells after synthesis (36,150 without buffers and ties,
 48,124 placed) and ten macros, with full scan, clock gating, memory BIST on
 every macro and a four-phase register port on its own clock.
 
-![Routed layout](runs/r13b_routed.png)
+![Routed layout, revision 1](runs/r14d_routed.png)
 
-The picture shows the routed layout of run r13b, the release 1.2 build:
-macro columns west and east, the fuse-bank keep-out at the north-east
-corner, the engine in the middle.
+The picture shows the routed layout of run r14d, revision 1 (release
+1.3): macro columns west and east, the fuse-bank keep-out at the
+north-east corner, the engine in the middle. `runs/r14d_patch.png` marks
+the 199 cells that revision 1 added, between the stream counters and the
+register file.
 
-**Status: signed off, release 1.2.** Release 1.2 (tag `v1.2`) carries
-the design, flow and constraints of commit 7f9f9db and the record of its
-build, run r13b (commit 0010974). `make signoff` on a clean checkout of
-7f9f9db built the block and read SIGNOFF PASS with every own script
-passing; `signoff run --record` and `signoff run --release` on that build
-read SIGNOFF PASS, the release run with the lock compared; and `make
-signoff` at the record's commit, which reused the build, read SIGNOFF PASS
-(29 checks) with every own script passing and exit 0 (41 min). Three targets of this
-release are not met, none of them a sign-off limit: setup margin
-(+0.046 ns against +0.1), clock-pin slew at typical (143.6 ps against
-about 120) and the SRAM input slew margin (4.7% against 5%); they are
-listed under open items with their causes.
+**Status: release 1.3, revision 1.** Revision 1 adds each stream's
+next frame number (`NEXT_FRAME_LO`, `NEXT_FRAME_HI`) and a `REVISION`
+register, as a functional ECO on release 1.2's routed database
+(specification, section 11). The base flow still rebuilds release 1.2
+exactly: run r14d's base database is the same netlist, DEF and GDS as
+r13b's. Run r14d, `make signoff` on a clean checkout of
+a62f059, built both and read SIGNOFF PASS for the base (`hrc_cipher`,
+29 checks) and 29 passed checks for the ECO (`hrc_cipher_eco`), whose
+only failure was the record it did not yet have; every own script
+passed on both databases. `signoff run --record` on that build read
+SIGNOFF PASS for both (29 and 30 checks; record commit 0d81c6c).
+Revision 1 is not yet called signed off: the release runs and the
+`make signoff` at the record's commit, which must read SIGNOFF PASS for
+both with exit 0, were cut off once and were running again when this
+was written (run record r14, section 6). Release 1.2 (tag `v1.2`)
+stays the signed-off release.
 
-## Targets and measured results
+## Revision 1 targets and measured results
+
+Run r14d is `make signoff` on a clean checkout of commit a62f059; it
+builds the base, the ECO on the base's final database, and both
+sign-offs (run record r14). The ECO's sign-off is configuration
+`hrc_cipher_eco` with the same locked limits, its own goals and a
+frozen table against the base's final database.
+
+| Target | Limit or goal | Measured, ECO | Run, commit |
+|---|---|---|---|
+| Setup, slow corner | >= +0.1 ns (goal) | +0.199 ns (base +0.046) | sign-off slack and goals, r14d, a62f059 |
+| Hold, every corner and mode | >= 0 | +0.037 ns (fast) | sign-off slack, r14d, a62f059 |
+| Clock-pin slew, typical | <= 120 ps (goal; limit 150) | 98.3 ps (base 143.6) | sign-off clocks, r14d, a62f059 |
+| Slew, capacitance, fanout | 0 over | 0 at every corner and mode | sign-off electrical, r14d, a62f059 |
+| SRAM input slew | at least 5% under the limit at every corner | 8.4% under at slow (0.5452 ns against 0.5952), 12.8% typical, 13.5% fast | make sram-slew, r14d, a62f059 |
+| Start cells removed | 0 (goal) | 0 | sign-off frozen and goals, r14d, a62f059 |
+| Cells added | <= about 500 (goal 500) | 199 | sign-off frozen and goals, r14d, a62f059 |
+| Cells resized, moved, nets rerouted | recorded | 18 resized (15 clock leaves buf_4 to buf_8), 7 moved (6 of those leaves, 1 logic cell), 600 nets | sign-off frozen, r14d, a62f059 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | 7 of 7 items | sign-off frozen, r14d, a62f059 |
+| Equivalence, ECO netlist to patched synthesis | proved | 6 of 6 items | sign-off equiv, r14d, a62f059 |
+| ECO netlist to patched RTL | proved | 6 of 6 items | sign-off rtl, r14d, a62f059 |
+| Bench on the patched RTL (12 runs, next-frame checks in `test=regs`) | pass | 16 of 16 items | sign-off bench, r14d, a62f059 |
+| Gate-level simulation, patched bench | pass | 24 of 24 | sign-off gatesim, r14d, a62f059 |
+| Coverage / mutants | >= 90% / 90%; 85% / 70% | 3 of 3 items; 29 of 30 and 18 of 20 | sign-off coverage and mutants, r14d, a62f059 |
+| Synthesized cells, patched RTL | reported beside the base | 46,768 (base 46,819) | sign-off size, r14d, a62f059 |
+| Utilization after repair | <= 0.49 | 0.481 | make check-floorplan, r14d, a62f059 |
+| Outline at freeze, floorplan and scan targets | all | all | make check-floorplan, r14d, a62f059 |
+| Routing rule of specification 7.1 | 0 gcells over | 0 of 13,248 | make eco-congestion, r14d, a62f059 |
+| Scan shift, BIST, four-state simulations on the ECO netlist | pass | pass, pass, pass | make dft-checks, r14d, a62f059 |
+| IR drop at peak / current density | <= 24 mV / < 70% | 19.75 mV VDD, 15.24 mV VSS / pass | make ir-em, r14d, a62f059 |
+| TM2.bR, taps reachable | 0 / 10 of 10 | 0 / 10 of 10 | make tm2-spacing, check-floorplan, r14d, a62f059 |
+| Routing, DRC, LVS, antenna | clean | clean | sign-off, r14d, a62f059 |
+
+## Base (revision 0) targets and measured results
 
 Each figure names the run and commit that produced it; runs are described in
 `runs/runs.rst`. Run r13b is `make signoff` on a clean checkout of commit
 7f9f9db; the sign-off and own checks of release 1.2 ran on its build (run
-record r13).
+record r13). The base has been rebuilt twice since: run r14a (`make
+signoff` at b9b1cbf) gave the same netlist, DEF and GDS and the same 102
+sign-off figures but the simulation time, and the base of run r14d
+(a62f059) the same netlist, DEF and GDS (run record r14, section 1).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -170,27 +212,21 @@ release 1.0 to 1.1 in the run records r11 and r12.
 
 ## Open items
 
-- Setup at the slow corner is +0.046 ns against the release target of
-  +0.1 ns, on a BIST compare path of a key-bank wrapper. The routed stage
-  repairs setup only below zero; a trial on r13b's routed database with
-  the routed repair aimed at 0.12 ns sized one cell up and reached
-  +0.221 ns (run record r13, section 6). It is not in this release. A
-  second trial that also sized up the drivers of slow SRAM inputs and
-  clock pins met all three margins in sign-off's clocks, electrical and
-  slack checks (+0.200 ns, 98.0 ps, 8.4% under); that routed-stage change
-  is committed after the release tag and not yet built from a clean
-  checkout.
-- Clock-pin slew at the typical corner is 143.6 ps (limit 150, target
-  about 120): the tree's own gated leaves are split by count and not by
-  span, so one buf_4 leaf drives five key-band registers over 578 um.
-- The worst SRAM input slew at the slow corner is 4.7% under its limit
-  (0.5673 against 0.5952 ns) against the target of 5%, and the worst key
-  macro output load is 62.74 fF against 64.
-- Mean insertion is 2.104 ns at the slow corner against the aim of about
-  2.0 ns (integration datasheet, section 3).
-- Continuous integration takes 23 to 25 minutes against the aim of about
-  20; the timing-driven placement of the buffered netlist takes most of
-  it (run record r13, section 5).
+- The base (release 1.2, revision 0) keeps its three missed release
+  targets, none a sign-off limit: setup +0.046 ns against +0.1,
+  clock-pin slew 143.6 ps at typical against about 120, and the SRAM
+  input slew 4.7% under its limit against 5%. The base is frozen, so
+  they are met only in revision 1, whose timing step sizes 18 cells of
+  that database (table above).
+- Mean insertion is 2.103 ns at the slow corner against the aim of about
+  2.0 ns, in both revisions (integration datasheet, section 3).
+- The worst key macro output load is 62.74 fF against 64, in both
+  revisions.
+- Continuous integration took 24 min 45 s at 9b3933c on an idle machine
+  against the aim of about 20; at f2d2b57, with the ECO's bench,
+  coverage and mutants beside the base's, it took 15 min 48 s beside a
+  build (global placement 724 s, against 1,217 s at 9b3933c), so the
+  length varies with the placement's run time (run record r14).
 - Sizing for power at global route lost the 0.1 ns setup margin in a
   trial and is not in the flow.
 
@@ -203,16 +239,20 @@ reviewed before it was built, covered by `test=bist_faults`).
 
 ## Known weaknesses
 
-- Two control mutants survive the bench (sign-off mutants in run r13b,
-  30 of 30 and 18 of 20, within the bars): the reset term of a FIFO
-  capture-register clock-gate enable (it changes only what a capture
-  register holds in test mode, which no port shows before the chains
-  exist) and the key expander's busy flag (STATUS reads a separate loading
-  flag that covers the same cycles, so no port shows it; the tool's proof
-  did not decide it). Release 1.1's run also left the reset of the fuse
-  constant words, which key loading hides until all four words are
-  captured. The first could be seen only by a bench that looks inside the
-  block, which the sign-off bench rules exclude.
+- Mutants that survive the bench, within the bars: on revision 1's RTL
+  (run r14d) 29 of 30 and 18 of 20 are caught. The survivors are the
+  reset term of a FIFO capture-register clock-gate enable (it changes
+  only what a capture register holds in test mode, which no port shows
+  before the chains exist), the key expander's busy flag (STATUS reads a
+  separate loading flag that covers the same cycles, so no port shows
+  it), and the missing reset of the fuse constant words, which key
+  loading hides until all four words are captured. None lies in the
+  logic that revision 1 added. The first could be seen only by a bench
+  that looks inside the block, which the sign-off bench rules exclude.
+  Release 1.2's run (r13b) caught 30 of 30 and 18 of 20.
+- The patched bench stops at its 20-error limit: on release 1.2's RTL,
+  `test=regs` reaches 20 errors on the new registers before its last
+  three next-frame checks, which fail in `test=next_frame` alone.
 - Not covered by the bench: latency under backpressure, and three of the
   model's known answers whose data numbers need longer frames than a run
   allows. `test=bist_faults` covers a core reset during a BIST run and
@@ -230,24 +270,34 @@ Test command (what CI runs):
 
     make ci
 
-It runs the reference-model tests, `signoff run signoff/hrc_cipher.toml --only
-lock,design,bench,coverage,mutants`, and the flow through detailed placement
-with the floorplan and scan check and `signoff run --early` on the placed
-database. CI runs the sign-off step beside the flow; on a clean clone
-with an empty environment it took 22 min 55 s at 7f9f9db beside other
-runs, and 24 min 45 s at 9b3933c on an otherwise idle machine (run
-record r13, section 5).
+It runs the reference-model tests of the base and of revision 1,
+`signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants`
+and the same for `signoff/hrc_cipher_eco.toml` on the patched sources,
+and the flow through detailed placement with the floorplan and scan check
+and `signoff run --early` on the placed database. CI (`.ci/run`) makes
+the patched sources once and runs both sign-off steps beside the flow.
 
-Other targets: `make synth`, `make place` (to detailed placement), `make cts`,
-`make grt`, `make drt`, `make eco` (repair on the routed block), `make gds`
-(clock tree to GDS), `make dft-checks` (scan shift, BIST and four-state
-simulations on a netlist), `make peak-load ir-em tm2-spacing` (grid checks),
-`make signoff`, `make handoff` (the views for chip integration, read back
-by the tools that consume them; *Ochre-HRC cipher block: integration*,
-section 10), and `make congestion` (the global router's congestion map of
-the routed block as a picture, with the figures of the strips beside the
-macro columns and of the bands between their macros, held to the
-specification's routing rule; `make signoff` runs it too).
+Base flow targets: `make synth`, `make place` (to detailed placement),
+`make cts`, `make grt`, `make drt`, `make repair` (repair on the routed
+block), `make gds` (clock tree to GDS), `make dft-checks` (scan shift,
+BIST and four-state simulations on a netlist), `make peak-load ir-em
+tm2-spacing` (grid checks), `make handoff` (the views for chip
+integration, read back by the tools that consume them; *Ochre-HRC cipher
+block: integration*, section 10), and `make congestion` (the global
+router's congestion map, held to the specification's routing rule).
+
+Revision-1 ECO targets (`flow/eco.mk`, in `build/eco`): `make eco-src`
+(copies of `rtl/`, `tb/`, `model/` and `tests/` with `eco/*.patch`
+applied), `make eco-model-test`, `make eco-synth` (patched synthesis by
+the base's script), the layout stages `make eco-patch`, `eco-antenna`,
+`eco-timing`, `eco-hold`, `eco-fill` and `eco-gds` on the base's final
+database, `make eco-congestion`, `make sram-slew` (every SRAM input 5%
+under its limit), `make eco-handoff`, and `make signoff-eco`.
+
+`make signoff` builds the base, runs `signoff-base` (sign-off and own
+scripts of `hrc_cipher`) in the background, builds the ECO, runs
+`signoff-eco` (sign-off of `hrc_cipher_eco` and the own scripts on the
+ECO database), and fails if either fails.
 
 ## Tools
 
@@ -267,7 +317,8 @@ views that sign-off reads and the flow therefore reads too.
 | `model/` | Python reference model and case generator |
 | `tests/` | model tests, generated cases, own netlist testbenches |
 | `constraints/` | SDC for the modes func, shift and bist |
-| `flow/` | Yosys and OpenROAD stage scripts and settings |
+| `eco/` | revision-1 patches of the RTL, testbench and model |
+| `flow/` | Yosys and OpenROAD stage scripts and settings; `flow/eco/` the ECO stages |
 | `scripts/` | own checks and report helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration datasheet |
