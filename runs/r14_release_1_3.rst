@@ -224,7 +224,12 @@ at the record's commit 0d81c6c (reusing r14d's stages) were started
 together, with ``make eco-handoff``, and were cut off after 45 minutes
 when the shell that had started them ended: with four sign-off runs and
 the hand-off at once the load stood at 35 on 15 cores. They were
-started again, the release runs at 4 jobs each, and had not finished
+started again, the release runs at 4 jobs each. ``make eco-handoff``
+finished: every view of the ECO database was written and read back
+without fault (``handoff: views in build/eco/handoff read back without
+fault``); the timing models hold 375 arcs on 246 pins at each corner,
+equal in func and bist, with a mean clock-to-output of 2.267 ns slow,
+1.408 ns typical and 0.925 ns fast. The sign-off runs had not finished
 when this record was written, so revision 1 is not yet signed off and
 ``v1.3`` is not tagged.
 
