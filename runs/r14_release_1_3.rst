@@ -220,17 +220,25 @@ busy flag, none in the new logic.
 ===============
 
 ``signoff run --release`` for both configurations and ``make signoff``
-at the record's commit 0d81c6c (reusing r14d's stages) were started
-together, with ``make eco-handoff``, and were cut off after 45 minutes
-when the shell that had started them ended: with four sign-off runs and
-the hand-off at once the load stood at 35 on 15 cores. They were
-started again, the release runs at 4 jobs each. ``make eco-handoff``
-finished: every view of the ECO database was written and read back
-without fault (``handoff: views in build/eco/handoff read back without
-fault``); the timing models hold 375 arcs on 246 pins at each corner,
-equal in func and bist, with a mean clock-to-output of 2.267 ns slow,
-1.408 ns typical and 0.925 ns fast. The sign-off runs had not finished
-when this record was written, so revision 1 is not yet signed off and
+at the record's commit 0d81c6c (reusing r14d's stages, two sign-off runs
+inside) were started together, with ``make eco-handoff``. Four sign-off
+runs at once need more than the machine's 47 GB: the kernel killed
+their yosys and Python processes for memory (``Out of memory: Killed
+process ... (yosys.bin)``, and the ECO sign-off of ``make signoff``:
+``Killed signoff run signoff/hrc_cipher_eco.toml -j 8``), and both
+release runs failed their rtl check with ``yosys exited with -9``. The
+record runs, two at a time, had run clean. All four were stopped.
+
+``make eco-handoff`` finished: every view of the ECO database was
+written and read back without fault (``handoff: views in
+build/eco/handoff read back without fault``); the timing models hold 375
+arcs on 246 pins at each corner, equal in func and bist, with a mean
+clock-to-output of 2.267 ns slow, 1.408 ns typical and 0.925 ns fast.
+
+The two release runs were started again, two at a time, at commit
+ab363ad, whose changes after the record commit are documents only; the
+final ``make signoff`` follows them alone. They had not finished when
+this record was written, so revision 1 is not yet signed off and
 ``v1.3`` is not tagged.
 
 7. Not met or not checked

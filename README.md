@@ -31,8 +31,9 @@ passed on both databases. `signoff run --record` on that build read
 SIGNOFF PASS for both (29 and 30 checks; record commit 0d81c6c).
 Revision 1 is not yet called signed off: the release runs and the
 `make signoff` at the record's commit, which must read SIGNOFF PASS for
-both with exit 0, were cut off once and were running again when this
-was written (run record r14, section 6). Release 1.2 (tag `v1.2`)
+both with exit 0, failed once for memory with four sign-off runs at
+once and were running again, two at a time, when this was written (run
+record r14, section 6). Release 1.2 (tag `v1.2`)
 stays the signed-off release.
 
 ## Revision 1 targets and measured results
