@@ -422,7 +422,9 @@ Release 1.3 is revision 1, built as an ECO on release 1.2's database
 configurations on the build of run r14d: ``hrc_cipher`` signs off the
 base, whose database is release 1.2's (the same netlist, DEF and GDS as
 run r13b), and ``hrc_cipher_eco`` the ECO. The worst of the three modes
-is given at each corner.
+is given at each corner. Both configurations read SIGNOFF PASS in
+``make signoff`` at the record's commit and in the release runs, with
+every own script passing.
 
 ================================== =========== ========================= ========================= ======
 Figure                             Limit       Base (revision 0)         ECO (revision 1)          Run

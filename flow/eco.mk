@@ -150,6 +150,10 @@ $(ECO)/congestion/congestion.txt: $(ECO)/5_fill.odb scripts/congestion_dump.tcl 
 
 # The hand-off rules read FLOW_DIR. The ECO's final files are marked old
 # (-o) so that the base's stage rules never try to remake them there.
+# Reached only through the hand-off's pattern rules, the corner
+# parasitics counted as intermediate files and were deleted after the
+# copy (run r14d), so they are kept as secondary.
+.SECONDARY: $(ECO)/final_slow.spef $(ECO)/final_fast.spef
 .PHONY: eco-handoff
 eco-handoff: $(ECO)/final.gds
 	$(MAKE) handoff FLOW_DIR=$(ECO) $(foreach file,final.odb final.gds final.spef final_slow.spef final_fast.spef,-o $(ECO)/$(file))

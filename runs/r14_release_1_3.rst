@@ -236,22 +236,34 @@ arcs on 246 pins at each corner, equal in func and bist, with a mean
 clock-to-output of 2.267 ns slow, 1.408 ns typical and 0.925 ns fast.
 
 The two release runs were started again, two at a time, at commit
-ab363ad, whose changes after the record commit are documents only; the
-final ``make signoff`` follows them alone. They had not finished when
-this record was written, so revision 1 is not yet signed off and
-``v1.3`` is not tagged.
+ab363ad, whose changes after the record commit are documents only. Both
+read SIGNOFF PASS with the lock and the record compared:
+``hrc_cipher`` 30 passed and ``hrc_cipher_eco`` 31 passed
+(``runs/r14d_release_excerpt.txt``). ``make signoff`` then ran alone at
+the record's commit 0d81c6c in r14d's checkout, reusing its stages. Its
+first run read SIGNOFF PASS for both but ended in error, because the
+SRAM slew script found no ``build/eco/final_slow.spef``: the hand-off
+sub-make had deleted both corner parasitics as intermediate files after
+copying them (``rm build/eco/final_fast.spef build/eco/final_slow.spef``
+in its log). Its copies in ``build/eco/handoff``, made by ``cp`` from
+those files, were put back; ``flow/eco.mk`` now
+keeps both files as secondary (``make -n eco-handoff`` printed the
+``rm`` before the change and none after). The second run read
+SIGNOFF PASS for ``hrc_cipher`` (29 checks) and
+``hrc_cipher_eco`` (30 checks), every own script passed on both
+databases (the congestion maps were up to date from r14d and not drawn
+again), and it ended with exit 0 after 30 min. Revision 1 is
+signed off, and release 1.3 is tagged ``v1.3``.
 
 7. Not met or not checked
 =========================
 
-- Release runs and the final ``make signoff`` of revision 1: running
-  (section 6).
 - The base keeps its three missed release targets (setup +0.046 ns,
   clock-pin slew 143.6 ps, SRAM input slew 4.7% under); revision 1 meets
   them on its own database.
 - Mean insertion 2.103 ns against about 2.0, unchanged by the ECO.
 - The ECO's hold stage found hold above its 0.04 ns margin and repaired
-  nothing, so its repair path ran only in no build; the sized clock
+  nothing, so its repair path has not run in any build; the sized clock
   leaves were not split by span (the tree is frozen).
 - ``test=regs`` of the patched bench stops at 20 errors on release
   1.2's RTL before its last three next-frame checks.

@@ -63,7 +63,7 @@ p1    1496188*     ECO routed    2            +0.219    0.000     +0.040      0 
 p2    1496188*     ECO GDS       2            +0.199    0.000     +0.037      0          0         731,004
 r14c  44954c7      ECO patch     2            not run   not run   not run     not run    not run   not recorded
 s3    a62f059*     ECO GDS       2            +0.199    0.000     +0.037      0          0         731,004
-r14d  a62f059      GDS, ECO      2            +0.199    0.000     +0.037      0          0         731,004
+r14d  a62f059      GDS, release  2            +0.199    0.000     +0.037      0          0         731,004
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the

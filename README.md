@@ -18,23 +18,21 @@ north-east corner, the engine in the middle. `runs/r14d_patch.png` marks
 the 199 cells that revision 1 added, between the stream counters and the
 register file.
 
-**Status: release 1.3, revision 1.** Revision 1 adds each stream's
-next frame number (`NEXT_FRAME_LO`, `NEXT_FRAME_HI`) and a `REVISION`
-register, as a functional ECO on release 1.2's routed database
-(specification, section 11). The base flow still rebuilds release 1.2
-exactly: run r14d's base database is the same netlist, DEF and GDS as
-r13b's. Run r14d, `make signoff` on a clean checkout of
-a62f059, built both and read SIGNOFF PASS for the base (`hrc_cipher`,
-29 checks) and 29 passed checks for the ECO (`hrc_cipher_eco`), whose
-only failure was the record it did not yet have; every own script
-passed on both databases. `signoff run --record` on that build read
-SIGNOFF PASS for both (29 and 30 checks; record commit 0d81c6c).
-Revision 1 is not yet called signed off: the release runs and the
-`make signoff` at the record's commit, which must read SIGNOFF PASS for
-both with exit 0, failed once for memory with four sign-off runs at
-once and were running again, two at a time, when this was written (run
-record r14, section 6). Release 1.2 (tag `v1.2`)
-stays the signed-off release.
+**Status: signed off, release 1.3 (revision 1).** Revision 1 adds
+each stream's next frame number (`NEXT_FRAME_LO`, `NEXT_FRAME_HI`) and a
+`REVISION` register, as a functional ECO on release 1.2's routed
+database (specification, section 11). Release 1.3 carries the design,
+flow and constraints of commit a62f059 and the record of its build, run
+r14d (commit 0d81c6c). `make signoff` on a clean checkout of a62f059
+built the base and the ECO; `signoff run --record` and `signoff run
+--release` on that build read SIGNOFF PASS for `hrc_cipher` and
+`hrc_cipher_eco`, the release runs with the lock compared
+(`runs/r14d_release_excerpt.txt`); and `make signoff` at the record's
+commit, which reused the build's stages, read SIGNOFF PASS for both
+(29 and 30 checks) with every own script passing and exit 0
+(30 min). `make eco-handoff` wrote and read back every view of the
+ECO database. The base flow still rebuilds release 1.2 exactly: run
+r14d's base database is the same netlist, DEF and GDS as r13b's.
 
 ## Revision 1 targets and measured results
 
@@ -127,6 +125,28 @@ The peak-load figures rest on the macros' Liberty energy for BIST and an
 assumed activity for the workload, so they are estimates. The current
 density is read per cut of each via array, the reading that the check
 judges.
+
+## Release 1.3
+
+Release 1.3 is tagged `v1.3`. It holds revision 1 as an ECO: the
+design, flow and constraints of commit a62f059, the record of run r14d
+(commit 0d81c6c) and the documents of the release. Run r14d is `make
+signoff` on a clean checkout of a62f059. The release runs of both
+configurations ran at ab363ad, whose changes after the record are
+documents, and `make signoff` once more at 0d81c6c, which reused the
+build's stages. Against release 1.2 (run r13b), on the ECO's database:
+
+| Item | Release 1.2 (r13b) | Release 1.3 (r14d, ECO) |
+|---|---|---|
+| Setup, slow corner | +0.046 ns | +0.199 ns |
+| Hold, worst corner | +0.037 ns | +0.037 ns |
+| Clock-pin slew at typical | 143.6 ps | 98.3 ps |
+| Worst SRAM input slew, slow | 0.5673 ns (4.7% under) | 0.5452 ns (8.4% under) |
+| Cells placed | 48,124 | 48,323 (199 added, 18 resized, 7 moved) |
+| Cell area | 729,108 um2 | 731,004 um2 |
+| Utilization after repair | 0.480 | 0.481 |
+| Power at the bounding load | 144.9 mW | 144.9 mW |
+| Static IR drop, VDD | 1.450% | 1.450% |
 
 ## Release 1.2
 
