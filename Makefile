@@ -85,13 +85,12 @@ clean-flow:
 include flow/checks.mk
 include flow/power.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # ----------------------------------------------------------------------
 # Model and continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: model-test cases signoff-ci eco-signoff-ci ci
+.PHONY: model-test cases signoff-ci ci
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -102,29 +101,15 @@ cases:
 signoff-ci:
 	signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 
-# the revision-1 sources, patched from eco/
-eco-signoff-ci: $(ECO)/design.json
-	signoff run signoff/hrc_cipher_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-eco-ci
-
-ci: model-test eco-model-test signoff-ci eco-signoff-ci ci-flow
+ci: model-test signoff-ci ci-flow
 
 # ----------------------------------------------------------------------
-# Sign-off of the routed block and of its revision-1 ECO
+# Sign-off of the routed block
 # ----------------------------------------------------------------------
 
-# Every check runs even after a failure; a target fails if any did. The
-# base's checks run while the ECO, which needs only the base's final
-# database, is built and checked; the base's log follows at the end.
-.PHONY: signoff signoff-base signoff-eco eco-build
+# Every check runs even after a failure; the target fails if any did.
+.PHONY: signoff
 signoff: gds
-	@status=0; \
-	$(MAKE) signoff-base > $(LOGS)/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-eco || status=1; \
-	wait $$base || status=1; \
-	cat $(LOGS)/signoff-base.log; \
-	exit $$status
-
-signoff-base: gds
 	@status=0; \
 	signoff run signoff/hrc_cipher.toml -j 8 || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW)/final.odb || status=1; \
@@ -133,19 +118,5 @@ signoff-base: gds
 	    XCHECK_NETLIST=$(FLOW)/final.odb || status=1; \
 	$(MAKE) ir-em POWER_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) tm2-spacing POWER_GDS=$(FLOW)/final.gds || status=1; \
-	exit $$status
-
-eco-build: eco-gds eco-synth $(ECO)/design.json $(ECO)/final.png $(ECO)/patch.png
-
-signoff-eco: eco-build
-	@status=0; \
-	signoff run signoff/hrc_cipher_eco.toml -j 8 || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(ECO)/final.odb || status=1; \
-	$(MAKE) eco-congestion || status=1; \
-	$(MAKE) dft-checks CHECKS_FLOW=$(ECO) CHECKS_DIR=$(ECO)/dft SCAN_NETLIST=$(ECO)/final.odb \
-	    SCAN_REPORT=$(FLOW)/reports/5_gpl_scan_chains.txt BIST_NETLIST=$(ECO)/final.odb \
-	    XCHECK_NETLIST=$(ECO)/final.odb XCHECK_DESIGN=$(ECO)/design.json || status=1; \
-	$(MAKE) ir-em POWER_DB=$(ECO)/final.odb POWER_DIR=$(ECO)/power || status=1; \
-	$(MAKE) tm2-spacing POWER_GDS=$(ECO)/final.gds POWER_DIR=$(ECO)/power || status=1; \
-	$(MAKE) sram-slew SLEW_FLOW=$(ECO) || status=1; \
+	$(MAKE) sram-slew || status=1; \
 	exit $$status

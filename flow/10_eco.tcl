@@ -15,6 +15,37 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/9_drt_$corner.spef
 }
+
+# Margins of the routed repair beyond the Liberty limits: SRAM data,
+# address and control inputs stay under ECO_MACRO_SLEW, and register
+# clock pins under ECO_CLOCK_PIN_SLEW, at the slow corner; a pin over its
+# margin counts as a miss and its driver is sized up. Run r13b reached
+# 0.5673 ns on a FIFO input against its limit of 0.5952, and 143.6 ps at
+# the typical corner on a key-band clock pin.
+set margin_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+            if {$pin ni {A_CLK A_BIST_CLK}} { lappend margin_pins [list $iterm $::env(ECO_MACRO_SLEW)] }
+        } elseif {$pin eq "CLK" && [string match sg13g2_sdf* [$master getName]]} {
+            lappend margin_pins [list $iterm $::env(ECO_CLOCK_PIN_SLEW)]
+        }
+    }
+}
+
+proc margin_misses {} {
+    set found {}
+    foreach entry $::margin_pins {
+        lassign $entry iterm bound
+        set slew [get_property [iterm_pin $iterm] slew_max]
+        if {$slew > $bound} { lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    return $found
+}
+
 stage_report 10_eco_initial
 
 # ----------------------------------------------------------------------
@@ -22,11 +53,12 @@ stage_report 10_eco_initial
 # ----------------------------------------------------------------------
 
 # Setup was closed at global route with a margin, so a round only sizes
-# cells and repairs hold. Buffers on long nets are left to global route:
-# here the repair could estimate the nets it adds only as wire-load nets
-# (EST-0027), which cost 0.6 ns of setup and left the slew misses of run
-# r10c. Cells are recorded by location and master, so that only the nets
-# of new, moved or resized cells lose their wires.
+# cells, up to ECO_SETUP_MARGIN, and repairs hold. Buffers on long nets
+# are left to global route: here the repair could estimate the nets it
+# adds only as wire-load nets (EST-0027), which cost 0.6 ns of setup and
+# left the slew misses of run r10c. Cells are recorded by location and
+# master, so that only the nets of new, moved or resized cells lose their
+# wires.
 proc cell_places {} {
     set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -85,16 +117,19 @@ set ::macro_output_count 0
 # The driver of each net that misses a slew or capacitance limit takes the
 # next stronger cell of its family (sg13g2_buf_1 to _2, and so on); a
 # macro output takes a buffer (buffer_macro_output).
-proc size_drivers {} {
+proc size_drivers {{extra {}}} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
+    set names $extra
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+/\S+)\s+.*VIOLATED} $line match name]} { lappend names $name }
+    }
     set sized 0
     set done {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^\s*(\S+/\S+)\s+.*VIOLATED} $line match name]} continue
+    foreach name $names {
         set slash [string last / $name]
         set inst_name [string range $name 0 [expr {$slash - 1}]]
         set inst [$block findInst $inst_name]
@@ -130,20 +165,21 @@ proc size_drivers {} {
 
 set route_args [list -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-    set misses [electrical_count]
+    set margins [margin_misses]
+    set misses [expr {[electrical_count] + [llength $margins]}]
     set setup  [sta::worst_slack_scene [sta::find_scene slow] max]
     set hold   [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                           [sta::worst_slack_scene [sta::find_scene fast] min])}]
-    puts [format "eco round %d: %d slew and capacitance misses, setup %.3f ns, hold %.3f ns" \
+    puts [format "eco round %d: %d slew, capacitance and margin misses, setup %.3f ns, hold %.3f ns" \
               $round $misses [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-    if {$misses == 0 && $setup >= 0 && $hold >= 0} break
+    if {$misses == 0 && $setup >= $::env(ECO_SETUP_MARGIN) * 1e-9 && $hold >= 0} break
 
     remove_fillers
     set before [cell_places]
     global_route -start_incremental
 
-    if {$misses > 0} { size_drivers }
-    repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    if {$misses > 0} { size_drivers $margins }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -max_utilization 75
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 75
 

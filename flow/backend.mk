@@ -48,6 +48,11 @@ export HOLD_MARGIN          = 0.04
 export ECO_ROUNDS           = 2
 # buffer beside a macro output pin over its capacitance limit, routed stage
 export MACRO_OUTPUT_BUF     = sg13g2_buf_4
+# margins of the routed repair at the slow corner: setup, ns, the slew of
+# SRAM inputs (limit 0.5952) and of register clock pins, ns
+export ECO_SETUP_MARGIN     = 0.12
+export ECO_MACRO_SLEW       = 0.55
+export ECO_CLOCK_PIN_SLEW   = 0.16
 
 # ----------------------------------------------------------------------
 # Routing
@@ -127,6 +132,18 @@ $(FLOW)/congestion/congestion.txt: $(FLOW)/8_grt.odb scripts/congestion_dump.tcl
 	QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=8_grt CONGESTION_OUT=$(FLOW)/congestion \
 	    timeout 1800 openroad -gui -threads $(THREADS) -no_init -no_splash -log $(LOGS)/congestion.log scripts/congestion_dump.tcl
 	$(PYTHON) scripts/congestion_map.py $(FLOW)/congestion --rule
+
+# Every SRAM pin's slew at least SRAM_SLEW_MARGIN under its Liberty limit
+# at each corner, from the final extraction
+SRAM_SLEW_MARGIN ?= 0.05
+
+.PHONY: sram-slew
+sram-slew:
+	$(PYTHON) scripts/sram_slew.py $(FLOW)/final.odb --sdc constraints/func.sdc --margin $(SRAM_SLEW_MARGIN) \
+	    --corner slow $(SLOW_CELL_LIB) $(FLOW)/final_slow.spef "$(SLOW_SRAM_LIBS)" \
+	    --corner typ $(TYP_CELL_LIB) $(FLOW)/final.spef "$(TYP_SRAM_LIBS)" \
+	    --corner fast $(FAST_CELL_LIB) $(FLOW)/final_fast.spef "$(FAST_SRAM_LIBS)" \
+	    --work $(FLOW)/sram_slew
 
 $(FLOW)/final.gds: $(FLOW)/11_antenna.odb scripts/stream_gds.py
 	$(TIMED) $(PYTHON_EXE) scripts/stream_gds.py $(FLOW)/final.def $@ \

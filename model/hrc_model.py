@@ -12,6 +12,7 @@ WAITING = 1
 RUNNING = 2
 
 STREAMS = 3
+REVISION = 1
 STREAM_BASE = 0x0100
 STREAM_STRIDE = 0x40
 
@@ -231,6 +232,8 @@ class HrcModel:
             return int(self.bist_done) | (int(self.bist_fail) << 1) | (self.bist_flags << 16)
         if address == 0x0010:
             return int(self.align_error) | (int(self.global_refused) << 1)
+        if address == 0x0014:
+            return REVISION
 
         s, offset = self.decode(address)
         if s is None:
@@ -254,6 +257,10 @@ class HrcModel:
             return (int(stream.keys_valid) | (stream.state << 1)
                     | (int(stream.align_error) << 3) | (int(stream.refused) << 4)
                     | (int(stream.busy) << 5))
+        if offset == 0x2C:
+            return stream.next_frame() & MASK32
+        if offset == 0x30:
+            return stream.next_frame() >> 32
         return 0
 
     def decode(self, address):
@@ -261,7 +268,7 @@ class HrcModel:
             return None, None
         s = (address - STREAM_BASE) // STREAM_STRIDE
         offset = (address - STREAM_BASE) % STREAM_STRIDE
-        if offset > 0x28:
+        if offset > 0x30:
             return None, None
         return s, offset
 
@@ -367,6 +374,10 @@ class HrcModel:
         stream.enable = False
         stream.state = DISABLED
         self.recovering.discard(s)
+
+        # A disabled stream reads back its initial frame number, not the
+        # frame after the last one it began.
+        stream.last_frame = None
 
     # BIST
     def bist_start(self):

@@ -94,6 +94,7 @@ module hrc_cipher #(
   logic [2:0][63:0]    iv;
   logic [2:0][31:0]    stream_ctr;
   logic [2:0][38:0]    init_frame;
+  logic [2:0][38:0]    next_frame;
   logic [2:0]          enable;
   logic [2:0]          load_start;
   logic [15:0]         frame_len;
@@ -140,6 +141,7 @@ module hrc_cipher #(
     .iv              (iv),
     .stream_ctr      (stream_ctr),
     .init_frame      (init_frame),
+    .next_frame      (next_frame),
     .enable          (enable),
     .load_start      (load_start),
     .frame_len       (frame_len),
@@ -354,7 +356,8 @@ module hrc_cipher #(
       .frame_start   (frame_start[s]),
       .issue         (issue[s]),
       .block_pending (block_pending[s]),
-      .ctr_block     (ctr_block[s])
+      .ctr_block     (ctr_block[s]),
+      .next_frame    (next_frame[s])
     );
 
     hrc_ks_fifo u_ks_fifo (

@@ -18,6 +18,7 @@ module hrc_regfile #(
   output logic [2:0][63:0]    iv,
   output logic [2:0][31:0]    stream_ctr,
   output logic [2:0][38:0]    init_frame,
+  input  logic [2:0][38:0]    next_frame,
   output logic [2:0]          enable,
   output logic [2:0]          load_start,
   output logic [15:0]         frame_len,
@@ -39,12 +40,14 @@ module hrc_regfile #(
 
   localparam logic [31:0] ID_VALUE          = 32'h4852_4300 + ROUND_UNITS;
   localparam logic [15:0] FRAME_LEN_DEFAULT = 16'h0400;
+  localparam logic [31:0] REVISION_VALUE    = 32'd1;
 
   localparam logic [2:0] ADDR_ID          = 3'd0;
   localparam logic [2:0] ADDR_FRAME_LEN   = 3'd1;
   localparam logic [2:0] ADDR_FUSE_STATUS = 3'd2;
   localparam logic [2:0] ADDR_BIST_STATUS = 3'd3;
   localparam logic [2:0] ADDR_GSTATUS     = 3'd4;
+  localparam logic [2:0] ADDR_REVISION    = 3'd5;
 
   localparam logic [3:0] OFFSET_KEY3     = 4'd3;
   localparam logic [3:0] OFFSET_IV_HI    = 4'd4;
@@ -54,6 +57,8 @@ module hrc_regfile #(
   localparam logic [3:0] OFFSET_FRAME_HI = 4'd8;
   localparam logic [3:0] OFFSET_CTRL     = 4'd9;
   localparam logic [3:0] OFFSET_STATUS   = 4'd10;
+  localparam logic [3:0] OFFSET_NEXT_LO  = 4'd11;
+  localparam logic [3:0] OFFSET_NEXT_HI  = 4'd12;
 
   logic        req_sync;
   logic        start;
@@ -138,9 +143,9 @@ module hrc_regfile #(
 
   assign write             = access && command_we;
   assign global_word       = command_addr[4:2];
-  assign global_word_valid = (global_word <= ADDR_GSTATUS);
+  assign global_word_valid = (global_word <= ADDR_REVISION);
   assign global_hit        = (command_addr[15:5] == 11'd0) && (command_addr[1:0] == 2'd0) && global_word_valid;
-  assign stream_page       = (command_addr[15:8] == 8'h01) && (command_addr[1:0] == 2'd0) && (command_addr[5:2] <= OFFSET_STATUS);
+  assign stream_page       = (command_addr[15:8] == 8'h01) && (command_addr[1:0] == 2'd0) && (command_addr[5:2] <= OFFSET_NEXT_HI);
   assign stream_index      = command_addr[7:6];
   assign stream_offset     = command_addr[5:2];
 
@@ -367,6 +372,8 @@ module hrc_regfile #(
         OFFSET_FRAME_HI: stream_read[s] = {25'd0, frame_hi};
         OFFSET_CTRL:     stream_read[s] = {31'd0, enable[s]};
         OFFSET_STATUS:   stream_read[s] = {26'd0, loading[s], refused_sticky[s], align_sticky[s], stream_state[s], keys_valid[s]};
+        OFFSET_NEXT_LO:  stream_read[s] = next_frame[s][31:0];
+        OFFSET_NEXT_HI:  stream_read[s] = {25'd0, next_frame[s][38:32]};
         default:         stream_read[s] = '0;
       endcase
     end
@@ -387,6 +394,7 @@ module hrc_regfile #(
       ADDR_FUSE_STATUS: global_read = {31'd0, fuse_loaded};
       ADDR_BIST_STATUS: global_read = {6'd0, bist_fail_flags, 14'd0, bist_fail, bist_done};
       ADDR_GSTATUS:     global_read = {30'd0, gstatus_refused, gstatus_align};
+      ADDR_REVISION:    global_read = REVISION_VALUE;
       default:          global_read = '0;
     endcase
   end

@@ -15,7 +15,8 @@ module hrc_stream_ctr (
   input  logic         frame_start,
   input  logic         issue,
   output logic         block_pending,
-  output logic [127:0] ctr_block
+  output logic [127:0] ctr_block,
+  output logic [38:0]  next_frame
 );
 
   // Frame increment with carry lookahead by bytes, because a 39-bit ripple
@@ -44,7 +45,6 @@ module hrc_stream_ctr (
     return value ^ carry;
   endfunction
 
-  logic [38:0] next_frame;
   logic [38:0] block_frame;
   logic [13:0] block_number;
   logic [13:0] last_block;
