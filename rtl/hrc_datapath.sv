@@ -66,8 +66,10 @@ module hrc_datapath (
     assign running[s] = (state[s] == RUNNING);
     assign waiting[s] = (state[s] == WAITING);
 
-    // A start needs the block a cycle before, so that up_ready counted it
-    assign start_ready[s] = waiting[s] && ks_head_valid[s] && head_seen[s];
+    // A start needs the block a cycle before, so that up_ready counted it.
+    // A stream disabled in this cycle never starts, so a held frame start
+    // released by that disable leaves with every stream or none applied.
+    assign start_ready[s] = waiting[s] && enabled[s] && ks_head_valid[s] && head_seen[s];
   end
 
   // ----------------------------------------------------------------------

@@ -284,6 +284,7 @@ module hrc_engine #(
 
     hrc_round round_unit (
       .clk          (loop_clk),
+      .rst_n        (rst_n),
       .select_entry ((k == 0) ? loop_step.entry : 1'b0),
       .entry_block  (entry_block),
       .loop_block   (stage[(k + UNITS - 1) % UNITS]),

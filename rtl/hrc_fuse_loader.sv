@@ -16,6 +16,7 @@ module hrc_fuse_loader (
 );
 
   logic             request;
+  logic             captured;
   logic             capture;
   logic [3:0]       word_clk;
   logic [3:0][31:0] const_word;
@@ -27,25 +28,33 @@ module hrc_fuse_loader (
   assign fuse_req = request && !test_mode;
 
   // Request sequence
-  // Test mode drops the request and restarts from word 0 once it falls.
+  // The address moves only when the next word starts, because the bank may
+  // still use it while fuse_ack is high after a capture. Test mode drops
+  // the request and restarts from word 0 once it falls.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request     <= 1'b0;
+      captured    <= 1'b0;
       fuse_addr   <= 2'd0;
       fuse_loaded <= 1'b0;
     end else if (test_mode) begin
       request <= 1'b0;
-      if (!fuse_loaded) begin
+      if (!fuse_loaded && !fuse_ack) begin
+        captured  <= 1'b0;
         fuse_addr <= 2'd0;
       end
     end else if (capture) begin
-      request   <= 1'b0;
-      fuse_addr <= fuse_addr + 2'd1;
+      request  <= 1'b0;
+      captured <= 1'b1;
       if (fuse_addr == 2'd3) begin
         fuse_loaded <= 1'b1;
       end
     end else if (!request && !fuse_ack && !fuse_loaded) begin
-      request <= 1'b1;
+      request  <= 1'b1;
+      captured <= 1'b0;
+      if (captured) begin
+        fuse_addr <= fuse_addr + 2'd1;
+      end
     end
   end
 

@@ -40,7 +40,7 @@ module hrc_regfile #(
 
   localparam logic [31:0] ID_VALUE          = 32'h4852_4300 + ROUND_UNITS;
   localparam logic [15:0] FRAME_LEN_DEFAULT = 16'h0400;
-  localparam logic [31:0] REVISION_VALUE    = 32'd1;
+  localparam logic [31:0] REVISION_VALUE    = 32'd2;
 
   localparam logic [2:0] ADDR_ID          = 3'd0;
   localparam logic [2:0] ADDR_FRAME_LEN   = 3'd1;
@@ -108,9 +108,14 @@ module hrc_regfile #(
     .gated_clk   (command_clk)
   );
 
-  always_ff @(posedge command_clk) begin
-    command_we   <= xfer_we;
-    command_addr <= xfer_addr;
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_we   <= 1'b0;
+      command_addr <= '0;
+    end else begin
+      command_we   <= xfer_we;
+      command_addr <= xfer_addr;
+    end
   end
 
   // Write data is cleared right after its access so that no key word stays behind
@@ -121,8 +126,10 @@ module hrc_regfile #(
     .gated_clk   (wdata_clk)
   );
 
-  always_ff @(posedge wdata_clk) begin
-    if (start) begin
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_wdata <= '0;
+    end else if (start) begin
       command_wdata <= xfer_wdata;
     end else begin
       command_wdata <= '0;

@@ -4,6 +4,7 @@
 
 module hrc_round (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         select_entry,
   input  logic [127:0] entry_block,
   input  logic [127:0] loop_block,
@@ -71,8 +72,12 @@ module hrc_round (
   end
 
   // Round register
-  always_ff @(posedge clk) begin
-    state <= mixed;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= '0;
+    end else begin
+      state <= mixed;
+    end
   end
 
 endmodule
