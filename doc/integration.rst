@@ -165,9 +165,11 @@ signals fall at the assertion without a handshake, and the words inside
 the block are lost, so the link logic must take a core reset as the end
 of every transfer. After the release every stream is disabled with keys
 invalid, a BIST run in progress is abandoned, and the fuse loader reads
-the constant again. The macros keep their contents, but nothing that
-refers to them survives, so software must load keys and enable streams
-again, after ``FUSE_STATUS[0]`` is set. A register request made during
+the constant again. A fuse request that falls before ``fuse_ack`` rises
+is withdrawn, and the bank never raises ``fuse_ack`` for it. The macros
+keep their contents, but nothing that refers to them survives, so
+software must load keys and enable streams again, after
+``FUSE_STATUS[0]`` is set. A register request made during
 the reset is held and carried out after the release.
 
 A register-port reset alone leaves the core as it is, so streams, keys

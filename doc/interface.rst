@@ -64,8 +64,9 @@ The scan chains are stitched by the implementation flow, so in the RTL
 1.1 Port timing budgets
 -----------------------
 
-The external delays below are taken from the clock edge at the port and
-hold in the ``func`` and ``bist`` modes at every corner.
+The external delays below count from the mean clock arrival at the
+block's registers, as *Ochre-HRC cipher block: integration*, section 3,
+defines it, and hold in the ``func`` and ``bist`` modes at every corner.
 
 =================== ============= ============= =============
 Interface           Clock         Input delay   Output delay
@@ -239,7 +240,9 @@ word follows these rules, sampled on the rising edge of ``clk``:
    number of cycles.
 3. The loader captures ``fuse_rdata`` at the first edge at which it
    samples ``fuse_ack`` high, and drops ``fuse_req`` at that edge.
-4. The fuse bank drops ``fuse_ack`` after it sees ``fuse_req`` low.
+4. The fuse bank drops ``fuse_ack`` after it sees ``fuse_req`` low. A
+   request that falls before ``fuse_ack`` rises is withdrawn, and the bank
+   never raises ``fuse_ack`` for it.
 
 After word 3 the constant is loaded and ``FUSE_STATUS[0]`` is set. No
 stream can be loaded or enabled before then. If ``test_mode`` rises
@@ -313,7 +316,8 @@ writes.
 completes. It is cleared by an accepted key write, an accepted load keys
 (until that expansion completes), the start of a BIST run, and a core
 reset. ``STATUS[5]`` is set from an accepted load keys until that
-expansion completes or is abandoned by a BIST run.
+expansion completes or is abandoned by a BIST run. An expansion completes
+within 20 ``clk`` cycles after ``reg_ack`` rises for the load keys.
 
 5.3 Next frame number
 ---------------------
@@ -417,8 +421,9 @@ its FIFO is flushed. A ``CTRL`` write with enable 0 and load keys 1 to an
 enabled stream disables it and refuses the load keys, which sets
 ``STATUS[4]``. Writing enable 1 to a stream that is already enabled
 changes nothing and is not refused. A BIST run owns the macros from the
-synchronized rise of ``bist_en`` until the run has finished and
-``bist_en`` is low again.
+synchronized rise of ``bist_en`` until the edge at which the core resumes
+(section 10), and from that edge on a load keys or an enable is no longer
+refused for the run.
 
 6. Keystream
 ============
@@ -481,7 +486,7 @@ accepted frame-start word after a core reset. It counts the words
 accepted since the last accepted frame start, that word included. With
 ``FRAME_LEN`` = L:
 
-* a frame-start word accepted when the count is L is a normal
+* a frame-start word accepted when the count is L or more is a normal
   frame start, and the count restarts at 1
 * a frame-start word accepted when the count is below L is an early frame
   start, which is an alignment error. The word begins a new frame and the
@@ -509,9 +514,11 @@ that caused the error.
 * The first frame-start word after an error, including an early frame
   start that caused it, is held in the data path until block 0 of the
   next frame is in the prefetch register of every stream that was running
-  at the error and is still enabled. Those streams then run from that
-  word. A waiting stream whose block 0 is ready by then runs from it too.
-  While the word is held, ``up_ready`` is low.
+  at the error and has stayed enabled since. Block 0 of each such stream
+  is in its prefetch register within 64 ``clk`` cycles after the word that
+  caused the error is accepted. Those streams then run from that word. A
+  waiting stream whose block 0 is ready by then runs from it too. While
+  the word is held, ``up_ready`` is low.
 
 Either way the streams that were running restart on the frame number
 that the source sends, one more than that of the last frame start they
@@ -576,6 +583,11 @@ following hold:
 * every running stream has a keystream word in its prefetch register
   that no accepted word has yet claimed.
 
+With both sinks ready and no frame start held, ``up_ready`` stays low for
+at most 44 ``clk`` cycles in a row. That is the worst case found in
+simulation, at ``ROUND_UNITS`` 1 with one-word frames, two streams
+running and the keys of the third loaded back to back.
+
 8.2 Downstream
 --------------
 
@@ -597,7 +609,8 @@ of edges from acceptance to presentation, 4 cycles against a limit of 5.
 It is fixed for every word except a frame start held after an alignment
 error, which leaves when its keystream is ready. With a sink not ready,
 the word is taken on that link at the first later edge at which its
-ready is high.
+ready is high. A word that waits behind another on its link is presented
+from the edge at which the word ahead of it is taken.
 
 The throughput of each stream depends on ``ROUND_UNITS`` and the frame
 length, as derived in *Ochre-HRC cipher block: specification*, section
@@ -713,11 +726,13 @@ A run tests all ten macros at once through their BIST ports with March C-
 and four data backgrounds (all zeros, 0101, 0011 and 00001111 repeated,
 each also inverted), at the core clock. It proceeds as follows:
 
-1. The synchronized rise of ``bist_en`` starts a run. ``bist_done``,
-   ``bist_fail`` and the fail flags are cleared.
+1. ``bist_en`` passes a two-stage synchronizer on ``clk``, and its
+   synchronized rise starts a run. ``bist_done``, ``bist_fail`` and the
+   fail flags are cleared.
 2. The core stops issuing blocks and macro accesses, disables every
    stream, flushes every FIFO, clears every ``keys_valid`` and abandons
-   any expansion.
+   any expansion. Every stream is disabled at the fourth rising edge of
+   ``clk`` after ``bist_en`` rises.
 3. It waits until the engine has drained, keeps every macro idle for one
    cycle, switches the macros to their BIST ports, and idles one more
    cycle.
@@ -738,8 +753,9 @@ run is final one cycle before the controller samples the flags and raises
 ``bist_done`` rises within 11,000 ``clk`` cycles of the synchronized rise
 of ``bist_en``. ``bist_done`` and ``bist_fail`` hold until the next run
 starts or a core reset. A run, once started, always completes, even if
-``bist_en`` falls before the end. The core stays stopped until the run has
-finished and ``bist_en`` is low, and then resumes with every stream
+``bist_en`` falls before the end. The core stays stopped until the first
+rising edge of ``clk`` after ``bist_done`` rises, or the third after
+``bist_en`` falls if that is later, and then resumes with every stream
 disabled and keys invalid. The register port stays available during a
 run, with the refusals of section 5.5.
 
