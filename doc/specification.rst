@@ -629,90 +629,53 @@ the third unit's round-key cache did not fit the key bands of section
 review of the design are kept in *Ochre-HRC cipher block: design
 review*.
 
-11. Revision 1
-==============
+11. Revisions
+=============
 
-11.1 Change
------------
+The block is built by the project's flow from the RTL of its latest
+revision. The revisions are told apart by ``REVISION`` (*Ochre-HRC cipher
+block: interface*, section 5.4).
 
-Revision 1 (release 1.3) lets link software read each stream's frame
-number, so that after an alignment error it can compare the block's
-count with a downstream receiver's and resynchronize, and tell a die
-with this change from one without. Each stream gets the read-only
+============ ========= ==============================================
+Revision     Release   Content
+============ ========= ==============================================
+0            1.2       the block of sections 1 to 9
+1            1.3       next frame numbers and ``REVISION``
+2            1.4       revision 1 with three rules of the interface kept
+============ ========= ==============================================
+
+11.1 Revision 1
+---------------
+
+Revision 1 lets link software read each stream's frame number, so that
+after an alignment error it can compare the block's count with a
+downstream receiver's and resynchronize. Each stream gets the read-only
 registers ``NEXT_FRAME_LO`` (offset 0x2C) and ``NEXT_FRAME_HI`` (0x30),
-and a global read-only register ``REVISION`` (0x0014) reads 1. Their
-behaviour is given in *Ochre-HRC cipher block: interface*, sections 5.3
-and 5.4. ``ID`` keeps its value, because software and the testbench take
+and a global read-only register ``REVISION`` (0x0014) is added. Their
+behaviour is given in the interface document, sections 5.3 and 5.4.
+``ID`` keeps its value, because software and the testbench take
 ``ROUND_UNITS`` from ``ID[7:0]``.
 
 The registers read the counter logic's existing next-frame register, so
-no flop, port, clock, mode, macro or scan chain is added or changed.
-Only the next state of the core's read-data register changes: at the
-new addresses it takes the next-frame bits or the revision, and at every
-other address it is what it was, because release 1.2 reads 0 at the new
-addresses.
+no flop, port, clock, mode, macro or scan chain is added. Only the next
+state of the core's read-data register changes.
 
-11.2 Construction as an ECO
----------------------------
+11.2 Revision 2
+---------------
 
-Release 1.2 is frozen. Its RTL, constraints and flow stay as they are,
-so ``make`` rebuilds its routed database, and the change is built on
-that database as a functional ECO:
+Revision 2 keeps the registers of revision 1 and reads 2 in
+``REVISION``. It changes three details of the RTL:
 
-1. The RTL, testbench and reference-model changes are unified diffs in
-   ``eco/``, which ``make eco-src`` applies to copies under
-   ``build/eco/src``.
-2. The patched RTL is synthesized with the base's synthesis script
-   (``make eco-synth``). That netlist is the reference of the ECO's
-   equivalence check.
-3. The layout patch (``flow/eco/1_patch.tcl``) finds the read-data
-   register, its read strobe, the command address register and the
-   three next-frame registers by name, and adds an OR stage at each of
-   the 32 D inputs of the read-data register. The new next state is the
-   old one ORed with the address-gated next-frame bits and the revision
-   bit. The stage decodes the address (22 cells), forms one inverted
-   term for each stream and bit beside the counters (a22oi for bits 0
-   to 6, which also carry ``NEXT_FRAME_HI``, nand2 above), joins the
-   three terms in a nand3 and ORs the result into the old next state.
-   Each low select drives its 32 terms through four buffers, and a
-   tapped address or next-frame net that the new loads would take over
-   the fanout limit of 8 passes them through a buffer of its own, 199
-   cells in all. No start cell is removed. The new cells are placed at
-   the mean of their nets' centres and legalized with every start cell
-   locked, and only the nets of new cells, the 32 old next-state nets
-   and the two nets that gave a load to a fanout buffer are routed
-   again.
-4. Antenna repair places diodes with every other cell locked.
-5. The timing step sizes cells toward a setup margin of 0.12 ns at the
-   slow corner, and sizes up the driver of every SRAM input over
-   0.55 ns and every register clock pin over 0.16 ns at the slow corner
-   (7.6% under the SRAM limit of 0.5952 ns, and about 105 ps at the
-   typical corner). A resized cell stays locked at its origin where the
-   wider cell fits; otherwise the placer moves it to free sites.
-6. Hold repair, fill and the GDS follow. Each step is a make target with
-   its own database in ``build/eco``, so a run restarts from the step
-   that changed.
-
-11.3 Sign-off of the ECO
-------------------------
-
-The ECO has its own sign-off configuration, ``hrc_cipher_eco``, with
-the same limits as the base. It uses the patched RTL and testbench, the
-patched synthesized netlist, and the ECO's final database and GDS. Its
-frozen table compares the ECO's layout with the base's final database
-and keeps the ports, pins, pin order, outline, placement and clock tree.
-Every clock cell that the timing step resized and every start cell that
-had to move is listed there as an exception with its reason. Its goals
-are the release targets that sign-off measures: no start cell removed,
-at most 500 cells added, setup at least +0.1 ns at the slow corner, hold
-at least 0 and clock-pin slew at most 120 ps at the typical corner.
-
-The project's own scripts run on the ECO's database as on the base's:
-the floorplan and scan check, the routing rule of section 7.1, the scan
-shift through every chain, the BIST and four-state simulations on the
-ECO netlist, IR drop and current density at peak load, TopMetal2 spacing
-and the reach of the ten supply taps. One more script holds every SRAM
-input's slew at least 5% under its limit at each corner, which
-sign-off does not judge. ``make signoff`` builds and signs off the base,
-then the ECO, and fails if either fails.
-
+* The fuse loader advances ``fuse_addr`` when it starts the next word,
+  after it has sampled ``fuse_ack`` low, and not at the capture edge
+  (interface, section 4, rule 1). One flop records that a word was
+  captured. In test mode the address returns to word 0 once
+  ``fuse_ack`` is low.
+* A stream starts on a frame-start word only while it is enabled in
+  that cycle. A BIST run that stops the core in the cycle that releases
+  a held frame start therefore releases the word with no stream applied
+  (interface, sections 7.3 and 9).
+* The round registers of the engine (128 flops per round unit) and the
+  core's copies of the register command (49 flops) take the core reset,
+  so the read-data register is the only ``clk`` register without one
+  (section 6.3).
