@@ -17,6 +17,95 @@ set route_args [list -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
 route_antennas 11_antenna $route_args
 check_placement
 
+# ----------------------------------------------------------------------
+# Buffers at gates the diodes leave over the rule
+# ----------------------------------------------------------------------
+
+# A diode protects a gate only if the router joins it below the layer
+# that breaks the rule. In run r15a the net _05077_ ran 515 um on Metal2
+# to _72287_/A2 and stayed at a ratio of 375.7 against 200 after six
+# diodes, each joined above Metal2. Such a gate gets a buffer beside it,
+# so that the long wire ends at the buffer's larger gate instead.
+proc antenna_gates {report} {
+    set gates {}
+    set pin ""
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line match name]} {
+            set pin $name
+        } elseif {[regexp {^\s*Net:} $line]} {
+            set pin ""
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} { error "antenna_gates: a violation without its pin in $report" }
+            if {$pin ni $gates} { lappend gates $pin }
+        }
+    }
+    close $channel
+    return $gates
+}
+
+proc buffer_gate {name index} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(ANTENNA_BUFFER)]
+    if {$master eq "NULL"} { error "buffer_gate: no cell $::env(ANTENNA_BUFFER)" }
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "buffer_gate: no instance $inst_name" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "buffer_gate: no connected pin $name" }
+    set net [$iterm getNet]
+
+    set buffer [odb::dbInst_create $block $master antenna_buffer_$index]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block antenna_buffer_${index}_net]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    puts "buffer_gate: $name of [$net getName] moved to antenna_buffer_$index"
+    return [list $net $output]
+}
+
+set block [ord::get_db_block]
+set gates [antenna_gates $reports/11_antenna_antennas.txt]
+if {[llength $gates]} {
+    remove_fillers
+    global_route -start_incremental
+    set touched {}
+    set index 0
+    foreach gate $gates {
+        lappend touched {*}[buffer_gate $gate $index]
+        incr index
+    }
+
+    # only the buffers move in legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[string match antenna_buffer_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    congestion_report 11_antenna_congestion
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_args -output_drc $reports/11_antenna_drc_buffers.rpt
+    check_antennas -report_file $reports/11_antenna_antennas_buffers.txt
+    puts "antenna buffers: [llength $gates] gates, [ant::antenna_violation_count] nets over the rule after routing"
+    check_placement
+}
+
 write_db  $flow_dir/11_antenna.odb
 write_db  $flow_dir/final.odb
 write_def $flow_dir/final.def

@@ -75,6 +75,9 @@ export GRT_CAP_MARGIN       = 20
 export GRT_SETUP_MARGIN     = 0.1
 export GRT_REPAIR_ROUNDS    = 4
 export ANTENNA_DIODE        = sg13g2_antennanp
+# beside a gate that the diode rounds leave over the rule; its input gate
+# area is 2.6 times that of a one-drive logic input
+export ANTENNA_BUFFER       = sg13g2_buf_8
 export ANTENNA_ITERATIONS   = 5
 export ANTENNA_MARGIN       = 15
 # The router reached 89 markers by pass 10, and pass 18 stalled for

@@ -124,3 +124,21 @@ sources.VDD = [["TopMetal2", 417.38, 17.62], ["TopMetal2", 1227.60, 17.62], ["To
                ["TopMetal2", 403.80, 1517.62], ["TopMetal2", 1211.40, 1517.62]]
 sources.VSS = [["TopMetal2", 480.36, 27.62], ["TopMetal2", 1260.36, 27.62], ["TopMetal2", 2100.36, 27.62],
                ["TopMetal2", 480.36, 1507.62], ["TopMetal2", 1260.36, 1507.62]]
+
+# ----------------------------------------------------------------------
+# Release targets
+# ----------------------------------------------------------------------
+
+# setup margin at the slow corner, hold met everywhere, register clock
+# pins at the typical corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.1
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "clock_slew_ps"
+max    = 120
