@@ -10,6 +10,107 @@ set_corner_rc
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
 
+# ----------------------------------------------------------------------
+# Engine cells at the band mouths
+# ----------------------------------------------------------------------
+
+# The clearance blockage of each column starts a halo away from its inner
+# edge, and between two macros nothing else covers that halo, so a cell
+# of a band can stand in it. In run r15a the tree builder's clone
+# u_engine.loop_gate.u_cell_clone_17 reached 3.3 um past the west
+# column's edge at the mouth of a band. Such an engine cell moves back
+# into its band, with the halo blocked for the legalizer and every other
+# cell locked, and its nets are routed again.
+set block [ord::get_db_block]
+set halo  [um $::env(MACRO_HALO)]
+set clear [um $::env(ENGINE_CLEARANCE)]
+set core  [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set zones {}
+foreach side {west east} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set west [expr {[$box xMax] < $middle}]
+        if {($side eq "west") == $west} { lappend boxes $box }
+    }
+    if {![llength $boxes]} { error "11_antenna: no $side column" }
+    set low  [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]
+    if {$side eq "west"} {
+        set inner [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]]
+        lappend zones [list $side $inner $low [expr {$inner + $clear}] $high]
+    } else {
+        set inner [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]]
+        lappend zones [list $side [expr {$inner - $clear}] $low $inner $high]
+    }
+}
+
+set strays {}
+foreach inst [$block getInsts] {
+    if {![string match $::env(ENGINE_FLOPS) [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach zone $zones {
+        lassign $zone side x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend strays [list $inst $side $x0 $x1]
+        }
+    }
+}
+puts "engine cells in a column's clearance: [llength $strays]"
+
+if {[llength $strays]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach zone $zones {
+        lassign $zone side x0 y0 x1 y1
+        if {$side eq "west"} {
+            odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $halo}] $y1
+        } else {
+            odb::dbBlockage_create $block [expr {$x1 - $halo}] $y0 $x1 $y1
+        }
+    }
+    set touched [dict create]
+    foreach stray $strays {
+        lassign $stray inst side x0 x1
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$side eq "west" ? $x0 - $width : $x1}]
+        $inst setLocation $x $y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+        puts "engine cell [$inst getName] moved into the $side band"
+    }
+
+    set locked {}
+    set moving [lmap stray $strays {lindex $stray 0}]
+    foreach inst [$block getInsts] {
+        if {$inst in $moving || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    congestion_report 11_antenna_congestion_bands
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -droute_end_iter $::env(DRT_END_ITER) -verbose 1 -output_drc $reports/11_antenna_drc_bands.rpt
+}
+
+# ----------------------------------------------------------------------
+# Diode rounds
+# ----------------------------------------------------------------------
+
 # The routed repair reroutes long nets, which can break the antenna
 # rule again after its own rounds (2 nets in run r07). Each round here
 # places diodes and routes only what changed.
@@ -69,7 +170,6 @@ proc buffer_gate {name index} {
     return [list $net $output]
 }
 
-set block [ord::get_db_block]
 set gates [antenna_gates $reports/11_antenna_antennas.txt]
 if {[llength $gates]} {
     remove_fillers
