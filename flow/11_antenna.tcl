@@ -19,10 +19,9 @@ set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
 # of a band can stand in it. In run r15a the tree builder's clone
 # u_engine.loop_gate.u_cell_clone_17 reached 3.3 um past the west
 # column's edge at the mouth of a band. Such an engine cell moves back
-# into its band, with the halo blocked for the legalizer and every other
+# against the column edge inside its band, is legalized with every other
 # cell locked, and its nets are routed again.
 set block [ord::get_db_block]
-set halo  [um $::env(MACRO_HALO)]
 set clear [um $::env(ENGINE_CLEARANCE)]
 set core  [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -63,14 +62,6 @@ puts "engine cells in a column's clearance: [llength $strays]"
 if {[llength $strays]} {
     remove_fillers
     global_route -start_incremental
-    foreach zone $zones {
-        lassign $zone side x0 y0 x1 y1
-        if {$side eq "west"} {
-            odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $halo}] $y1
-        } else {
-            odb::dbBlockage_create $block [expr {$x1 - $halo}] $y0 $x1 $y1
-        }
-    }
     set touched [dict create]
     foreach stray $strays {
         lassign $stray inst side x0 x1
@@ -95,6 +86,11 @@ if {[llength $strays]} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
+    foreach stray $strays {
+        lassign $stray inst side x0 x1
+        set box [$inst getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} { error "11_antenna: [$inst getName] still in the $side clearance" }
+    }
 
     dict for {name net} $touched {
         set wire [$net getWire]
