@@ -46,6 +46,57 @@ foreach side {west east} {
     }
 }
 
+# The nearest free sites beside the column edge, on the cell's own row or
+# the rows next to it, searched away from the column up to 60 um
+proc free_site {inst edge direction} {
+    set block  [ord::get_db_block]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    set reach [um 60]
+    set near {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set box [$other getBBox]
+        if {[$box xMax] < $edge - $reach - $width || [$box xMin] > $edge + $reach + $width} continue
+        if {[$box yMax] < $y - 4 * $height || [$box yMin] > $y + 5 * $height} continue
+        lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) > 3 * $height} continue
+        lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+    }
+    foreach entry [lsort -integer -index 0 $rows] {
+        set row  [lindex $entry 1]
+        set box  [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set row_y [$box yMin]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+            if {$direction < 0} {
+                set cand [expr {$edge - $width - $step * $site}]
+            } else {
+                set cand [expr {$edge + $step * $site}]
+            }
+            set cand [expr {[$box xMin] + (($cand - [$box xMin]) / $site) * $site}]
+            if {$cand < [$box xMin] || $cand + $width > [$box xMax]} continue
+            if {$direction < 0 && $cand + $width > $edge} continue
+            if {$direction > 0 && $cand < $edge} continue
+            set clash 0
+            foreach other $near {
+                lassign $other ox0 oy0 ox1 oy1
+                if {$cand < $ox1 && $cand + $width > $ox0 && $row_y < $oy1 && $row_y + $height > $oy0} { set clash 1; break }
+            }
+            if {$clash} continue
+            $inst setLocation $cand $row_y
+            $inst setOrient [$row getOrient]
+            return
+        }
+    }
+    error "free_site: no free site for [$inst getName] within 60 um of the column"
+}
+
 set strays {}
 foreach inst [$block getInsts] {
     if {![string match $::env(ENGINE_FLOPS) [$inst getName]]} continue
@@ -65,15 +116,14 @@ if {[llength $strays]} {
     set touched [dict create]
     foreach stray $strays {
         lassign $stray inst side x0 x1
-        lassign [$inst getLocation] x y
-        set width [[$inst getMaster] getWidth]
-        set x [expr {$side eq "west" ? $x0 - $width : $x1}]
-        $inst setLocation $x $y
+        free_site $inst [expr {$side eq "west" ? $x0 : $x1}] [expr {$side eq "west" ? -1 : 1}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
         }
-        puts "engine cell [$inst getName] moved into the $side band"
+        lassign [$inst getLocation] x y
+        puts [format "engine cell %s moved into the %s band, at %.2f %.2f um" [$inst getName] $side \
+                  [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     }
 
     set locked {}
