@@ -491,3 +491,9 @@ the 16 listed exceptions), equiv and rtl (6 of 6 each), bench (16 of 16
 items, the next-frame checks inside ``test=regs``) and gatesim (24 of
 24) on the ECO netlist.
 
+
+Revision 2 (release 1.4) is built by the flow from its RTL, which holds
+revision 1's registers (specification, section 11). Rows E1 and E2
+concern the construction of revision 1 as an ECO and do not apply to its
+layout. Rows E3 to E5 stand, with ``REVISION`` reading 2, and their
+tests run in the bench of every build.

@@ -14,9 +14,8 @@ core clock ``clk`` runs at 140 MHz, and the register port has its own
 clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
 modes: functional (``func``), scan shift (``shift``, both clocks at
 20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
-level of 46,819 cells after synthesis (48,124 placed in the final
-database of run r13b, release 1.2; revision 1 of release 1.3 adds 199)
-and ten SRAM macros, on a rectangular
+level of 46,439 cells after synthesis (48,526 placed in the final
+database of run r15a, release 1.4) and ten SRAM macros, on a rectangular
 outline of 2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
 the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
 and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
@@ -90,46 +89,44 @@ arrival. The ten macro clock pins are clocked ahead of the registers
 on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
 not counted in the mean.
 
-The insertion delays of run r14d, revision 1 (release 1.3), are listed
-below, from the ECO's final database, extracted with the kit's rules.
-The means lie within 2 ps of those of release 1.2 (run r13b), because
-the ECO keeps the clock tree and only sizes 15 of its leaves; the
-earliest ``clk`` register at the fast corner comes 8 ps later (0.773 ns
-in r13b). The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and
-25 C, and the fast corner 1.32 V and -40 C (-55 C for the macros). The
-minimum and maximum come from the flow, which reports the slow and fast
-corners; the typical mean comes from the sign-off run. ``up_ready`` is
-clocked about 0.2 ns after the mean at the slow corner on purpose (its
-input path from ``dn0_ready`` and ``dn1_ready``; *Run r12: release 1.1
+The insertion delays of run r15a, revision 2 (release 1.4), are listed
+below, from the final database, extracted with the kit's rules. The slow
+corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and the
+fast corner 1.32 V and -40 C (-55 C for the macros). The minimum and
+maximum come from the flow, which reports the slow and fast corners, and
+the typical mean comes from the sign-off run. ``up_ready`` is clocked
+about 0.35 ns after the mean at the slow corner on purpose (its input
+path from ``dn0_ready`` and ``dn1_ready``, *Run r12: release 1.1
 build*, section 2), and it is the maximum below.
 
 =========== ======== ========= =========== ========== ========== ======
 Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
 =========== ======== ========= =========== ========== ========== ======
-``clk``     slow     4,913     2.103       1.959      2.313      r14d
-``clk``     typical  4,913     1.300       not        not        r14d
+``clk``     slow     4,914     2.140       2.007      2.494      r15a
+``clk``     typical  4,914     1.328       not        not        r15a
                                            reported   reported
-``clk``     fast     4,913     0.848       0.781      0.929      r14d
-``reg_clk`` slow     88        0.517       0.511      0.526      r14d
-``reg_clk`` typical  88        0.320       not        not        r14d
+``clk``     fast     4,914     0.869       0.795      0.998      r15a
+``reg_clk`` slow     88        0.512       0.506      0.517      r15a
+``reg_clk`` typical  88        0.316       not        not        r15a
                                            reported   reported
-``reg_clk`` fast     88        0.209       0.205      0.214      r14d
+``reg_clk`` fast     88        0.207       0.202      0.209      r15a
 =========== ======== ========= =========== ========== ========== ======
 
 The mean of ``clk`` at the slow corner was 2.411 ns in release 1.0 (run
 r10c) and 2.582 ns in release 1.1 (run r12c), whose register tree waited
-1.3 ns in twelve delay buffers for the gated trees. The tree of release
-1.2 is built in parts and balanced at its gates and register subtrees
-(*Run r13: release 1.2, area and clock-tree work*, section 2.3). A
-register's clock passes the trunk from the clock pin to the core's centre
-(0.57 ns at the slow corner in run r13b), then the main tree or a feed
-with its band root or register tree (to about 1.4 ns), and then a gate
-with its leaf, or a leaf behind its balancing chain (about 0.6 ns; 0.67
-ns for ``bank_key[49]``). The balancing target is the arrival that all
-but 5% of the registers reach without a chain, so the mean of 2.10 ns
-sits above the 2.0 ns that was aimed at. What holds it there is the
-depth of the main tree below the trunk (four levels of buf_8) and the
-single-strength clock gate, which drives one buffer ahead of its leaves.
+1.3 ns in twelve delay buffers for the gated trees, and 2.103 ns in
+release 1.3 (run r14d). The tree of release 1.2 and later is built in
+parts and balanced at its gates and register subtrees (*Run r13: release
+1.2, area and clock-tree work*, section 2.3). A register's clock passes
+the trunk from the clock pin to the core's centre (0.57 ns at the slow
+corner in run r13b), then the main tree or a feed with its band root or
+register tree (to about 1.4 ns), and then a gate with its leaf, or a leaf
+behind its balancing chain (about 0.6 ns). The balancing target is the
+arrival that all but 5% of the registers reach without a chain, so the
+mean of 2.14 ns sits above the 2.0 ns that was aimed at. What holds it
+there is the depth of the main tree below the trunk (four levels of
+buf_8) and the single-strength clock gate, which drives one buffer ahead
+of its leaves.
 
 4. Resets
 =========
@@ -145,20 +142,27 @@ them from any clock or none.
 What each reset does alone is summarized below. The minimum lengths apply
 to each reset alone and to both together.
 
-============= ============== =================================== ============================
-Reset         Minimum low    Alone, it clears                    Outputs while low
-============= ============== =================================== ============================
-``rst_n``     60 ns (9       every core register but the read    ``up_ready``,
-              ``clk``, 3     data register: keys, round-0 keys,  ``dn0_valid``,
-              ``reg_clk``    IVs, counters, stream states, keys  ``dn1_valid``, ``fuse_req``,
-              cycles)        valid, FIFO pointers, the data      ``bist_done``, ``bist_fail``
-                             path, the fuse constant and the     low
-                             BIST status
-``reg_rst_n`` 28.6 ns (4     the front end's request and         ``reg_ack`` low,
-              ``clk``, 2     acknowledge state                   ``reg_rdata`` 0
-              ``reg_clk``
+============= ============== ===================================== ============================
+Reset         Minimum low    Alone, it clears                      Outputs while low
+============= ============== ===================================== ============================
+``rst_n``     60 ns (9       every ``clk`` register but the core's ``up_ready``,
+              ``clk``, 3     read-data register: keys, round-0     ``dn0_valid``,
+              ``reg_clk``    keys, the engine's round registers,   ``dn1_valid``, ``fuse_req``,
+              cycles)        IVs, counters, frame numbers, stream  ``bist_done``, ``bist_fail``
+                             states, keys valid, FIFO pointers,    low
+                             the data path, the core's copies of
+                             the register command, the fuse
+                             constant and the BIST status
+``reg_rst_n`` 28.6 ns (4     the front end's request and           ``reg_ack`` low,
+              ``clk``, 2     acknowledge state, ``reg_ack`` and    ``reg_rdata`` 0
+              ``reg_clk``    ``reg_rdata``
               cycles)
-============= ============== =================================== ============================
+============= ============== ===================================== ============================
+
+Two registers have no reset, so that a reset of one side never changes a
+value that the other side is sampling: the core's read-data register
+(32 flops) and the front end's holding register for the address,
+direction and write data (49 flops).
 
 A core reset alone leaves the front end as it is. The downstream valid
 signals fall at the assertion without a handshake, and the words inside
@@ -215,20 +219,33 @@ block: specification*, section 6.3). Both resets must also be asserted on
 leaving test mode, because scan leaves every register in an arbitrary
 state.
 
+After both resets every flop holds its reset value except the two
+registers without reset (section 4). The core's read-data register keeps
+the last value read, which is never key material because the keys are
+write-only. The front end clears its write data to 0 after every
+completed write, so the holding register keeps a key word only from a
+write that ``reg_rst_n`` caught. The macros keep their round keys and
+keystream, but every macro is idle while ``test_mode`` is 1, so their
+contents never reach a scan flop. The final netlist of run r15a was
+simulated through this sequence in two cases, after traffic with stream
+0 running and during a ``KEY0`` write. In both cases each of the 5,002
+flops shifted out at its reset value except the 81 flops of those two
+registers, and in the second case the caught key word was found only in
+the holding register.
+
 5.3 Scan chains
 ---------------
 
-Every flop is a scan flop. The chains of run r13b (release 1.2) are
+Every flop is a scan flop. The chains of run r15a (release 1.4) are
 listed below. They are stitched by placement, so their order is that of
 the final run and their lengths follow its netlist.
 
 ======== =========== =============== ================ ===================
-Chain    Clock       Input           Output           Flops (run r13b)
+Chain    Clock       Input           Output           Flops (run r15a)
 ======== =========== =============== ================ ===================
 0        ``reg_clk`` ``scan_in[0]``  ``scan_out[0]``  88
-1        ``clk``     ``scan_in[1]``  ``scan_out[1]``  701
-2 to 7   ``clk``     ``scan_in[n]``  ``scan_out[n]``  702 each
-Total                                                 5,001
+1 to 7   ``clk``     ``scan_in[n]``  ``scan_out[n]``  702 each
+Total                                                 5,002
 ======== =========== =============== ================ ===================
 
 Shift runs with both clocks at 20 MHz, and the longest chain takes 702
@@ -344,9 +361,9 @@ edge through the pin, 2 um wider than the pin on each side, holds
 TopMetal2 of the other rail.
 
 The pins, the gaps and the feed points below were written by the
-power-grid stage of the present flow and are those of run r13b
-(release 1.2), whose static drop at the bounding load is 1.450% on VDD
-and 1.113% on VSS (limit 1.6%). The feed point is where a tap joins its
+power-grid stage of the present flow and are those of run r15a
+(release 1.4), whose static drop at the bounding load is 1.454% on VDD
+and 1.110% on VSS (limit 1.6%). The feed point is where a tap joins its
 strap, and the stage writes it to its report of source points for the IR
 analysis.
 
@@ -372,22 +389,22 @@ floorplan check.
 
 The peak load is 1.25 times the higher of the full-rate workload and a
 concurrent BIST of all ten macros, and the BIST sets it. The peak load
-and the grid's results at that load in run r13b are listed below. The
+and the grid's results at that load in run r15a are listed below. The
 flow does not report the current of each tap.
 
 =================================== ======================================== ======
 Figure                              Value                                    Run
 =================================== ======================================== ======
-Peak load, typical corner, estimate 168.9 mW, 140.7 mA a rail                r13b
-Static IR drop at peak load         19.74 mV VDD, 15.23 mV VSS               r13b
-Current density at peak load        0.59 of 70% of the LEF limit             r13b
+Peak load, typical corner, estimate 169.4 mW, 141.1 mA a rail                r15a
+Static IR drop at peak load         19.55 mV VDD, 15.19 mV VSS               r15a
+Current density at peak load        0.59 of 70% of the LEF limit (TopVia2)   r15a
 =================================== ======================================== ======
 
 The limit of 2% of the supply (24 mV) on each rail is the block's own
 share of the IR budget, measured from the taps. The drop of the chip grid
 from its supply to the taps adds to it, so the chip must budget its own
-grid for the sum, and the 4.3 mV (VDD) and 8.8 mV (VSS) left below the
-limit in run r13b stay with the block.
+grid for the sum, and the 4.45 mV (VDD) and 8.81 mV (VSS) left below
+the limit in run r15a stay with the block.
 
 8. Keep-out
 ===========
@@ -419,54 +436,53 @@ the 2.6 ns budgets of section 6.
 9. Sign-off figures
 ===================
 
-Release 1.3 is revision 1, built as an ECO on release 1.2's database
-(section 11). The table below holds the sign-off figures of both
-configurations on the build of run r14d: ``hrc_cipher`` signs off the
-base, whose database is release 1.2's (the same netlist, DEF and GDS as
-run r13b), and ``hrc_cipher_eco`` the ECO. The worst of the three modes
-is given at each corner. Both configurations read SIGNOFF PASS in
-``make signoff`` at the record's commit and in the release runs, with
-every own script passing.
+Release 1.4 is revision 2, built by the project's flow from the RTL and
+signed off by the configuration ``hrc_cipher`` (section 11). The sign-off
+figures of run r15a are listed below, with the worst of the three modes
+at each corner. The record run and the release run on that build read
+SIGNOFF PASS (29 and 30 checks, the lock compared), and so did ``make
+signoff`` at the record's commit, in which the floorplan check, the
+scan, BIST, four-state and reset simulations, the IR-drop and
+current-density analysis, the TopMetal2 spacing check and the SRAM
+input-slew check also passed on the same final database.
 
-================================== =========== ========================= ========================= ======
-Figure                             Limit       Base (revision 0)         ECO (revision 1)          Run
-================================== =========== ========================= ========================= ======
-Setup slack, slow corner           >= 0        +0.046 ns                 +0.199 ns                 r14d
-Setup slack, typical corner        >= 0        +1.394 ns                 +1.395 ns                 r14d
-Setup slack, fast corner           >= 0        +2.075 ns                 +2.075 ns                 r14d
-Hold slack, slow corner            >= 0        +0.120 ns                 +0.127 ns                 r14d
-Hold slack, typical corner         >= 0        +0.066 ns                 +0.073 ns                 r14d
-Hold slack, fast corner            >= 0        +0.037 ns                 +0.037 ns                 r14d
-Port skew                          <= 0.5 ns   0.210 ns                  0.211 ns                  r14d
-Clock skew, ``clk``, slow corner   none        0.355 ns                  0.355 ns                  r14d
-Clock-pin slew, typical corner     <= 150 ps   143.6 ps                  98.3 ps                   r14d
-Slew, capacitance and fanout       Liberty     0 pins over               0 pins over               r14d
-Worst SRAM input slew, slow        0.5952 ns   0.5673 ns (4.7% under)    0.5452 ns (8.4% under)    r14d
-Power, bounding load               none        144.9 mW                  144.9 mW                  r14d
-Static IR drop, bounding load      <= 1.6%     1.450% VDD                1.450% VDD                r14d
-Static IR drop, peak load          <= 24 mV    19.74 mV VDD              19.75 mV VDD              r14d
-DRC                                clean       clean                     clean                     r14d
-LVS                                clean       clean                     clean                     r14d
-================================== =========== ========================= ========================= ======
+================================== =========== ================================ ======
+Figure                             Limit       Value                            Run
+================================== =========== ================================ ======
+Setup slack, slow corner           >= 0        +0.123 ns                        r15a
+Setup slack, typical corner        >= 0        +1.438 ns                        r15a
+Setup slack, fast corner           >= 0        +2.078 ns                        r15a
+Hold slack, slow corner            >= 0        +0.172 ns                        r15a
+Hold slack, typical corner         >= 0        +0.088 ns                        r15a
+Hold slack, fast corner            >= 0        +0.045 ns                        r15a
+Port skew                          <= 0.5 ns   0.354 ns (``up_ready``, slow)    r15a
+Clock skew, ``clk``, slow corner   none        0.487 ns                         r15a
+Clock-pin slew, typical corner     <= 150 ps   98.1 ps                          r15a
+Slew, capacitance and fanout       Liberty     0 pins over                      r15a
+Worst SRAM input slew, slow        0.5952 ns   0.5523 ns (7.2% under)           r15a
+Power, bounding load               none        145.3 mW                         r15a
+Static IR drop, bounding load      <= 1.6%     1.454% VDD, 1.110% VSS           r15a
+Static IR drop, peak load          <= 24 mV    19.55 mV VDD, 15.19 mV VSS       r15a
+Antenna                            clean       0 nets over                      r15a
+DRC                                clean       clean                            r15a
+LVS                                clean       clean                            r15a
+================================== =========== ================================ ======
 
-The standard cells of the final database are summarized below by kind
-(the project's area ledger, run record r13). Release 1.1 (run r12c) had
-796,589 um2, of which the clock tree took 80,079 and the tie cells
-12,207.
+The standard cells and the area of the final database of run r15a are
+summarized below. Release 1.2 (run r13b) had 48,124 cells on 729,108
+um2, and release 1.1 (run r12c) 796,589 um2.
 
-============================================= ========= ============
-Kind                                          Cells     Area (um2)
-============================================= ========= ============
-Logic, inverters, flops and clock gates       36,150    603,860
-Clock tree (leaves, branches, trunk, chains)  1,936     25,241
-Clock gate clones                             187       5,768
-Placement repair buffers                      7,759     67,053
-Port, split and repair buffers                1,559     23,152
-Tie cells                                     350       2,540
-Hold and macro output buffers, diodes         178       1,458
-Synthesis buffers left                        5         36
-Total                                         48,124    729,108
-============================================= ========= ============
+==================================================== ============
+Figure                                               Value
+==================================================== ============
+Standard cells                                       48,526
+Placement and repair buffers among them              9,167
+Hold buffers among them                              59
+Standard-cell area                                   734,930 um2
+Macro area                                           761,040 um2
+Utilization, cells and macros, core less keep-out    0.485
+Utilization after repair, floorplan check (<= 0.49)  0.482
+==================================================== ============
 
 Release 1.1 (run r12c, commit be968ad) passed the sign-off command but
 failed the project's own bound on utilization after repair (0.502
@@ -479,12 +495,11 @@ typical, and 13 slew and 1 capacitance pins were over at the slow corner.
 
 ``make handoff`` writes the views below into ``$(FLOW)/handoff/`` from the final
 database of a flow directory, and then reads each one back with the tool that
-consumes it. ``make eco-handoff`` does the same for the ECO's final database
-into ``build/eco/handoff/``; those are the views of release 1.3. On run
-r14d every ECO view read back without fault, and the models' mean
-clock-to-output was 2.267 ns slow, 1.408 ns typical and 0.925 ns fast. The target fails on any error, and on any warning other than
-ORD-2011 (a LEF master without a Liberty cell), which is expected because the
-netlist read-back loads the LEF views only.
+consumes it. The views of release 1.4 are those of run r15a. The target fails
+on any error, and on any warning other than ORD-2011 (a LEF master without a
+Liberty cell), which is expected because the netlist read-back loads the LEF
+views only. On run r15a every view read back without fault, and the models'
+mean clock-to-output was 2.287 ns slow, 1.429 ns typical and 0.947 ns fast.
 
 .. list-table:: Hand-off views and their read-back
    :header-rows: 1
@@ -545,42 +560,69 @@ netlist read-back loads the LEF views only.
 
 The timing models are written for the functional mode. A BIST model is written
 as ``hrc_cipher_bist_CORNER.lib`` only where its arcs differ from the functional
-model at that corner, which was not the case for runs r05, r07, r10c and
-r13b (375 arcs on 246 pins at every corner, equal in both modes). On run
-r13b, release 1.2, every view read back without fault. On run r10c,
-release 1.0, the mean clock-to-output of the models was 2.335 ns slow,
-1.462 ns typical and 0.968 ns fast; it was not measured for release 1.2,
-whose mean insertion is 0.31 ns lower at the slow corner. The cells are
+model at that corner, which was not the case for runs r05, r07, r10c,
+r13b and r15a (375 arcs on 246 pins at every corner, equal in both
+modes). The cells are
 timed by the standard-cell Liberty of OpenROAD-flow-scripts' ihp-sg13g2
 platform, which the sign-off command reads, and the SRAM macros by the kit's
 Liberty, at -55 C at the fast corner while the cells are at -40 C.
 
-11. Revision 1
+11. Revision 2
 ==============
 
-Release 1.3 is revision 1 of the block. It adds three read-only
-registers: ``NEXT_FRAME_LO`` and ``NEXT_FRAME_HI`` of each stream
-(offsets 0x2C and 0x30) read the number of the next frame the stream
-will begin, and ``REVISION`` (0x0014) reads 1, where release 1.2 reads 0
-(*Ochre-HRC cipher block: interface*, sections 5.3 and 5.4). ``ID`` is
-unchanged. Software reads ``NEXT_FRAME_HI``, ``NEXT_FRAME_LO`` and
-``NEXT_FRAME_HI`` again, and repeats the three reads if the two values of
-``NEXT_FRAME_HI`` differ.
+Release 1.4 is revision 2 of the block, built by the project's flow from
+the RTL of revision 2 in run r15a and signed off by the configuration
+``hrc_cipher``. It keeps the read-only registers of revision 1:
+``NEXT_FRAME_LO`` and ``NEXT_FRAME_HI`` of each stream (offsets 0x2C and
+0x30) read the number of the next frame the stream will begin, and
+``REVISION`` (0x0014) reads 2, where release 1.3 reads 1 and release 1.2
+reads 0 (*Ochre-HRC cipher block: interface*, sections 5.3 and 5.4).
+``ID`` is unchanged. Software reads ``NEXT_FRAME_HI``, ``NEXT_FRAME_LO``
+and ``NEXT_FRAME_HI`` again, and repeats the three reads if the two
+values of ``NEXT_FRAME_HI`` differ.
+
+In revision 2 the block also keeps the following three rules of the
+interface:
+
+* The fuse loader holds ``fuse_addr`` after a capture until it samples
+  ``fuse_ack`` low, and changes it only when it starts the next word
+  (interface, section 4, rule 1). The fuse bank can therefore use
+  ``fuse_addr`` for as long as it holds ``fuse_ack`` high. In test mode
+  the address returns to word 0 once ``fuse_ack`` is low.
+* A stream does not start in a cycle in which it is disabled. A held
+  frame start that is released in the cycle in which a BIST run disables
+  the streams therefore leaves on both links unchanged, with no stream
+  applied (interface, sections 7.3 and 9).
+* The core reset clears the engine's round registers (128 flops per round
+  unit) and the core's copies of the register command (49 flops), so the
+  core's read-data register is the only ``clk`` register that keeps a
+  value through it (sections 4 and 5.2).
 
 For chip integration the change is as follows.
 
 ==================================== ==============================================
-Item                                 Revision 1 against release 1.2
+Item                                 Revision 2 against revision 1 (release 1.3)
 ==================================== ==============================================
 Ports, pin shapes and pin order      unchanged
+Pin positions                        unchanged (251 of 251 as in release 1.3)
 Outline, keep-out, supply taps       unchanged
-Clocks, modes and constraints        unchanged; the SDC views are the same
-Scan chains and test procedure       unchanged, no flop added
-Clock insertion                      means within 2 ps (section 3)
-Cells                                199 added, 18 resized, 7 moved, none removed
-Layout, netlist, parasitics          new views from the ECO's database
-Timing models                        new views; the register port's read path
-                                     stays inside the block
-Power and IR drop                    144.9 mW at the bounding load, as before
+Clocks, modes and constraints        unchanged; the SDC views are written again
+                                     from the new database
+Fuse bus                             ``fuse_addr`` held until ``fuse_ack`` is
+                                     sampled low after a capture
+Resets                               minimum lengths unchanged; the core reset
+                                     also clears the round registers and the
+                                     command copies
+Scan chains and test procedure       one flop added (the fuse loader), 5,002 flops
+                                     on chains of 88 and 702 (section 5.3);
+                                     procedure unchanged
+Clock insertion                      new tree; ``clk`` mean 2.140 ns at the slow
+                                     corner against 2.103 ns in run r14d
+                                     (section 3)
+Cells                                new database from the RTL, 48,526 placed
+Layout, netlist, parasitics          new views from run r15a
+Timing models                        new views, mean clock-to-output 2.287 ns
+                                     slow against 2.267 ns in run r14d
+Power and IR drop                    145.3 mW at the bounding load against 144.9 mW
+                                     in run r14d (sections 7 and 9)
 ==================================== ==============================================
-

@@ -64,6 +64,11 @@ p2    1496188*     ECO GDS       2            +0.199    0.000     +0.037      0 
 r14c  44954c7      ECO patch     2            not run   not run   not run     not run    not run   not recorded
 s3    a62f059*     ECO GDS       2            +0.199    0.000     +0.037      0          0         731,004
 r14d  a62f059      GDS, release  2            +0.199    0.000     +0.037      0          0         731,004
+r15r  05d8f9c      ECO GDS       2            not timed not timed not timed   0          not run   not recorded
+r15a  0c695cc      GDS           2            +0.125    0.000     +0.041      0          0         734,896
+a1    75b526f*     antenna stage 2            +0.124    0.000     +0.045      not run    0         734,930
+r15a  9710edb      GDS, release  2            +0.123    0.000     +0.045      0          0         734,930
+r15d  9710edb      GDS           2            +0.123    0.000     +0.045      0          0         734,930
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -94,10 +99,13 @@ Records:
 - r11: *Run r11: runs toward release 1.1*
 - r12: *Run r12: release 1.1 build*
 - r13: *Run r13: release 1.2, area and clock-tree work*
+- r14: *Run r14: release 1.3, revision 1 as an ECO*
+- r15: *Run r15: release 1.4, revision 2 from the RTL*
 
-The file ``signoff.csv`` holds the main figures of run r13b, the release
-1.2 build, as the sign-off command writes them (``signoff run ...
---record``), against which its record check compares later runs.
+The file ``signoff.csv`` holds the main figures of run r15a, the release
+1.4 build, for ``hrc_cipher`` and those of run r14d for
+``hrc_cipher_eco``, as the sign-off command writes them (``signoff run
+... --record``), against which its record check compares later runs.
 
 Runs r10a to r10c ran ``make signoff`` from clean checkouts on the RTL of
 commit 3fa684b; their rows give the flow's final figures, and the overflow
@@ -120,4 +128,17 @@ new nets renamed in place before sign-off; s3 on r14a's, in a trial folder; r14c
 in the ECO's patch stage; and r14d, ``make signoff`` on a clean checkout,
 is the release 1.3 build. Their setup and hold are sign-off's but those
 of p1, which are the flow's.
+
+Runs r15r to r15d are described in run record r15. Run r15r rebuilt
+release 1.3 (``make eco-gds`` on a clean checkout of the v1.3 tag) for
+the tests that must fail on it. Run r15a is ``make final signoff`` on a
+clean checkout of 0c695cc, revision 2's RTL; its first row gives the
+flow's routed-repair figures, whose last stage left one antenna net and
+one engine cell in a column's clearance. Trial a1 ran 75b526f's last
+stage on r15a's routed database in a trial folder. r15a's checkout then
+moved to 9710edb, where ``make final`` rebuilt the last stage and the
+GDS; that row gives sign-off's setup and hold and is the release 1.4
+build. Run r15d is ``make final signoff`` on a clean checkout of
+9710edb; its netlist, DEF and GDS equal r15a's, so its row repeats
+r15a's figures, and its sign-off was stopped.
 
