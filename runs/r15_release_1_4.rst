@@ -237,7 +237,9 @@ Its sign-off was stopped after the comparison, because its checkout
 holds the record of release 1.3's base, against which the record check
 would fail. Continuous integration (``.ci/run`` on a clean clone of
 80a911e with an empty environment) passed 3 of 3 steps in 17 min 42 s,
-beside r15d's flow and r15a's ``make signoff``.
+beside r15d's flow and r15a's ``make signoff`` (global placement 835 s),
+and at 017b55a on an idle machine in 23 min 20 s (global placement
+1,142 s).
 
 6. Not checked or not met
 =========================

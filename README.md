@@ -231,8 +231,12 @@ release 1.0 to 1.1 in the run records r11 and r12.
   about 2.0 ns (integration datasheet, section 3), and the routed skew of
   `clk` 0.487 ns (release 1.2: 0.355 ns).
 - The worst key macro output load is 62.44 fF against 64.
-- Continuous integration took 24 min 45 s at 9b3933c on an idle machine
-  against the aim of about 20; at 80a911e `.ci/run` on a clean clone with an empty environment passed in 17 min 42 s, beside a flow run and a sign-off run (run record r15).
+- Continuous integration takes longer than the aim of about 20 min:
+  `.ci/run` on a clean clone with an empty environment passed in
+  23 min 20 s at 017b55a on an idle machine (global placement 1,142 s),
+  and in 17 min 42 s at 80a911e beside a flow run and a sign-off run
+  (global placement 835 s), so its length follows the placement's run
+  time (run record r15).
 - Sizing for power at global route lost the 0.1 ns setup margin in a
   trial and is not in the flow.
 
@@ -282,7 +286,7 @@ section 11).
 - Scan can read keys loaded before test mode unless the chip's test
   controller asserts both resets on entry to test (specification, section
   6.3).
-- The table S-box puts the block at about 47,000 cells, half again the
+- The table S-box puts the block at about 46,000 cells, half again the
   planned 31,000 (specification, section 9).
 
 ## Use
