@@ -67,9 +67,10 @@ module hrc_datapath (
     assign waiting[s] = (state[s] == WAITING);
 
     // A start needs the block a cycle before, so that up_ready counted it.
-    // A stream disabled in this cycle never starts, so a held frame start
-    // released by that disable leaves with every stream or none applied.
-    assign start_ready[s] = waiting[s] && enabled[s] && ks_head_valid[s] && head_seen[s];
+    // The start follows the registered state, as a running stream does, so
+    // a word that advances in the cycle of a disable takes the states from
+    // before it for every stream.
+    assign start_ready[s] = waiting[s] && ks_head_valid[s] && head_seen[s];
   end
 
   // ----------------------------------------------------------------------
@@ -121,8 +122,11 @@ module hrc_datapath (
   assign error = (early || late) && !ir_flagged;
 
   // After an error the next frame start waits here for block 0 of every
-  // stream that was running, so that those streams restart on it.
-  assign recover_live  = recover & enabled;
+  // stream that was running, so that those streams restart on it. A
+  // stream leaves the set when its registered state is disabled, so in the
+  // cycle of a disable the word still waits for every recovering stream:
+  // it leaves then with all of them, or in a later cycle with none.
+  assign recover_live  = recover & stream_active;
   assign recover_ready = ((recover_live & ~start_ready) == 3'b000);
   assign hold          = ir_valid && ir_sof
                       && ((error && (|running)) || ((|recover_live) && !recover_ready));

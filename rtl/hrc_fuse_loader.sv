@@ -29,8 +29,10 @@ module hrc_fuse_loader (
 
   // Request sequence
   // The address moves only when the next word starts, because the bank may
-  // still use it while fuse_ack is high after a capture. Test mode drops
-  // the request and restarts from word 0 once it falls.
+  // still use it while fuse_ack is high after a capture. The next word is
+  // fuse_addr + 1 after a capture and word 0 otherwise. Test mode drops the
+  // request and clears captured, so that the loader reads the constant
+  // again from word 0 once test mode has fallen and fuse_ack is low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request     <= 1'b0;
@@ -39,9 +41,8 @@ module hrc_fuse_loader (
       fuse_loaded <= 1'b0;
     end else if (test_mode) begin
       request <= 1'b0;
-      if (!fuse_loaded && !fuse_ack) begin
-        captured  <= 1'b0;
-        fuse_addr <= 2'd0;
+      if (!fuse_loaded) begin
+        captured <= 1'b0;
       end
     end else if (capture) begin
       request  <= 1'b0;
@@ -50,11 +51,9 @@ module hrc_fuse_loader (
         fuse_loaded <= 1'b1;
       end
     end else if (!request && !fuse_ack && !fuse_loaded) begin
-      request  <= 1'b1;
-      captured <= 1'b0;
-      if (captured) begin
-        fuse_addr <= fuse_addr + 2'd1;
-      end
+      request   <= 1'b1;
+      captured  <= 1'b0;
+      fuse_addr <= captured ? (fuse_addr + 2'd1) : 2'd0;
     end
   end
 

@@ -40,7 +40,7 @@ module hrc_regfile #(
 
   localparam logic [31:0] ID_VALUE          = 32'h4852_4300 + ROUND_UNITS;
   localparam logic [15:0] FRAME_LEN_DEFAULT = 16'h0400;
-  localparam logic [31:0] REVISION_VALUE    = 32'd2;
+  localparam logic [31:0] REVISION_VALUE    = 32'd3;
 
   localparam logic [2:0] ADDR_ID          = 3'd0;
   localparam logic [2:0] ADDR_FRAME_LEN   = 3'd1;
