@@ -8,7 +8,7 @@ upstream link, streams 1 and 2 to the downstream links ``dn0`` and ``dn1``.
 Each stream is AES-128 in counter mode under its own session key, IV,
 stream counter and frame numbers. This document gives everything that is
 seen at the ports and registers, and is the reference for the testbench
-and the reference model. It describes revision 2 (release 1.4). Section
+and the reference model. It describes revision 3 (release 1.5). Section
 5.4 lists the registers that revision 0 (release 1.2) lacks.
 
 1. Ports
@@ -272,7 +272,7 @@ Address    Name              Access Reset        Bits
 0x0008     ``FUSE_STATUS``   RO     0            [0] constant loaded
 0x000C     ``BIST_STATUS``   RO     0            [0] done, [1] fail, [25:16] fail flag of each macro
 0x0010     ``GSTATUS``       RW1C   0            [0] alignment error, [1] refused global write
-0x0014     ``REVISION``      RO     2            [31:0] revision of the block, 2
+0x0014     ``REVISION``      RO     3            [31:0] revision of the block, 3
 ========== ================= ====== ============ ====================================================
 
 The fail flags of ``BIST_STATUS`` are assigned to the macros as follows:
@@ -372,10 +372,11 @@ registers and to ``REVISION`` are ignored without a flag.
 
 ``REVISION`` tells the revisions of the block apart, because ``ID`` is
 the same for all of them. Release 1.2 is revision 0, release 1.3 is
-revision 1 and release 1.4 is revision 2. Revision 2 has the registers of
-revision 1. The registers added in revision 1 are listed below. In
-revision 0 their addresses are unmapped, so ``REVISION`` reads 0 there
-and the next frame number cannot be read.
+revision 1, release 1.4 is revision 2 and release 1.5 is revision 3.
+Revisions 2 and 3 have the registers of revision 1. The registers added
+in revision 1 are listed below. In revision 0 their addresses are
+unmapped, so ``REVISION`` reads 0 there and the next frame number cannot
+be read.
 
 ================= ========= ==========================================
 Register          Address   Revision 0
@@ -385,13 +386,25 @@ Register          Address   Revision 0
 ``NEXT_FRAME_HI`` 0x30      unmapped, reads 0
 ================= ========= ==========================================
 
-Every other register and port is the same in every revision. Revisions 0
-and 1 do not keep three rules that revision 2 keeps: rule 1 of section 4
-(their fuse loader moves ``fuse_addr`` at the capture edge), the held
-frame start at the start of a BIST run (section 9, where they can send
-the word with only some streams applied), and the core reset of section
-2.2 (their round registers and the core's copies of the register command
-have no reset).
+Every other register and port is the same in every revision. Revision 3
+keeps every rule of this document. The earlier revisions break the rules
+below.
+
+============================== ========== ==================================================
+Rule                           Revisions  What the block does instead
+============================== ========== ==================================================
+Section 4, rule 1              0, 1       ``fuse_addr`` moves at the capture edge
+Section 4, restart after       2          when ``test_mode`` falls while ``fuse_ack`` is
+test mode                                 still high, the loader goes on with the next word
+Section 2.2, core reset        0, 1       the round registers and the core's copies of the
+                                          register command have no reset
+Section 9, BIST entry during   0, 1       a frame start held after an error can leave with
+traffic (held frame start)                only some of its streams applied
+Section 10, step 2, with 7.1   2          a frame start accepted at the third rising edge
+                                          of ``clk`` after ``bist_en`` rises leaves with
+                                          only the running streams applied, so a waiting
+                                          stream does not start on it
+============================== ========== ==================================================
 
 5.5 Refused writes
 ------------------

@@ -69,6 +69,7 @@ r15a  0c695cc      GDS           2            +0.125    0.000     +0.041      0 
 a1    75b526f*     antenna stage 2            +0.124    0.000     +0.045      not run    0         734,930
 r15a  9710edb      GDS, release  2            +0.123    0.000     +0.045      0          0         734,930
 r15d  9710edb      GDS           2            +0.123    0.000     +0.045      0          0         734,930
+r16a  f3bd713      GDS           2            -0.023    -0.023    +0.041      0          0         731,994
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the

@@ -1,0 +1,72 @@
+.. ----------------------------------------------------------------------
+.. r16_revision_3.rst     revision 3 build from the RTL, not signed off
+.. ----------------------------------------------------------------------
+
+=====================================================
+Run r16: revision 3 from the RTL, not signed off
+=====================================================
+
+Revision 2 (release 1.4) broke two rules of *Ochre-HRC cipher block:
+interface*. A frame start accepted at the third rising edge of ``clk``
+after ``bist_en`` rises left with only the running stream applied
+(``dn0`` = 0), because a waiting stream could not start in the cycle of
+the disable (sections 7.1, 7.4 and 10, step 2). When ``test_mode`` fell
+while ``fuse_ack`` was still high, the fuse loader asked for the next
+word instead of word 0 (section 4). Revision 3 mends both in the RTL
+(commit f3bd713, specification, section 11.2) without a new flop, and
+``REVISION`` reads 3.
+
+1. Tests that fail on release 1.4
+=================================
+
+Both tests are new phases of the bench (commit 14e51cc). On release
+1.4's RTL (tag v1.4) ``test=bist`` fails with ``BIST stop edge trial E3:
+word 0 accepted at E3 sent as dn0 00000000 dn1 00000000, expected dn0
+49e4f7de dn1 00000000`` (outcomes by edge ``RRXPPP``), and
+``test=testmode`` fails with ``fuse load after test mode at word 0
+requested words 1 2 3, expected 0 1 2 3``, and likewise after words 1
+and 2. On revision 3's RTL all 12 runs pass (16 of 16 bench items,
+outcomes ``RRRPPP``). Scratch runs at ``ROUND_UNITS`` 1 and 3 gave the
+same. ``signoff run --only lock,design,bench,coverage,mutants`` at
+14e51cc passed 5 of 5 checks, with the three survivors of release 1.4.
+
+2. Run r16a
+===========
+
+Run r16a is ``make final signoff`` on a clean checkout of f3bd713.
+
+============== ======== ========== ========== ===============================
+Stage          Time (s) Setup (ns) Hold (ns)  Note
+============== ======== ========== ========== ===============================
+global route   899      -0.004     +0.041     r15a: +0.101
+detailed route 2,378    -0.057     +0.018     0 markers
+last stage     not read +0.035     +0.041     48,268 cells, 731,994 um2
+============== ======== ========== ========== ===============================
+
+Sign-off read SIGNOFF FAIL, 26 checks passed, with slack, goals and
+record failed:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.023139 ns (at least 0), dn0_ready to up_ready$_DFF_PN0_/D;
+        1 of 11735 endpoints miss, by 0.02314 ns in all
+   fail setup_slack_ns: -0.023139 (at least 0.1)
+   fail excepted_endpoints: 10572, recorded as 10588 (within 0.02)
+
+The record fails because the record still holds release 1.4's figures.
+Equivalence, gate-level simulation, DRC, LVS, antenna, IR and the
+floorplan check passed. The own scripts after the floorplan check were
+not read in full before the session ended.
+
+3. Cause and next step
+======================
+
+The only endpoint under the margin is ``up_ready``, fed from
+``dn0_ready`` (3.6 ns input budget). The tree builder puts its clock
+0.35 ns after the mean, but after routing it stood only 0.116 ns after
+it (2.300 against 2.184 ns at the slow corner), and the routed repair,
+which only sizes cells, raised the path from -0.057 to +0.035 ns in
+the flow's timing. The planned fix is a scripted step on the routed
+database that gives this register more delay stages at its clock pin
+while the paths it launches and its hold keep their margin, followed by
+the whole sign-off again. It was not run.

@@ -16,6 +16,14 @@ The picture shows the routed layout of run r15a, revision 2 (release
 1.4): macro columns west and east, the fuse-bank keep-out at the
 north-east corner, the engine in the middle.
 
+**Status of the main branch: revision 3 RTL, not signed off.** Revision 3
+(`REVISION` reads 3) mends two rules that revision 2 breaks (specification,
+section 11.2, and interface, section 5.4). Its bench passes 12 of 12
+runs, and its first layout, run r16a, reads SIGNOFF FAIL on one setup
+path at the slow corner (-0.023 ns, `dn0_ready` to `up_ready`) and on
+the setup goal (run record r16). The figures below and the integration
+datasheet remain those of release 1.4.
+
 **Status: signed off, release 1.4 (revision 2).** Revision 2 keeps the registers of
 revision 1 (`NEXT_FRAME_LO`, `NEXT_FRAME_HI`, `REVISION`) and mends
 three of its rules (specification, section 11.2): the fuse loader holds
