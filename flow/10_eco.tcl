@@ -262,5 +262,8 @@ write_db  $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $flow_dir/final.v
 
-extract_corners $flow_dir/final
+# The last stage times its late clocks on this extraction. An extraction
+# of its own there rewrites the wires, and the detailed router then stops
+# on them (DRT-1010, non-orthogonal wires at off-grid macro pins).
+extract_corners $flow_dir/10_eco
 stage_report 10_eco

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# 11_antenna.tcl     last antenna round on the routed block
+# 11_antenna.tcl     last repairs and antenna round, routed block
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
@@ -9,6 +9,142 @@ read_built_constraints
 set_corner_rc
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+
+# ----------------------------------------------------------------------
+# Late clocks after routing
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# The chain that the tree stage puts ahead of each late register's clock
+# pin (CTS_LATE_REGISTERS) is sized against the arrivals before routing.
+# In run r16a it stood 0.35 ns after the registers' mean after the tree
+# and 0.116 ns after it once routed, and the sizing rounds of the routed
+# repair left up_ready's input path at +0.035 ns, -0.023 ns at sign-off,
+# whose mean arrival came 0.058 ns later. A late register under
+# ECO_LATE_SETUP at D takes more stages of CTS_DELAY_BUF at its clock
+# pin, each counted as CTS_DELAY_STEP, as long as the paths that it
+# launches keep ECO_SETUP_MARGIN.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/10_eco_$corner.spef
+}
+set delay_cell [[ord::get_db] findMaster $::env(CTS_DELAY_BUF)]
+if {$delay_cell eq "NULL"} { error "11_antenna: no cell $::env(CTS_DELAY_BUF)" }
+set step [expr {$::env(CTS_DELAY_STEP)}]
+
+# A buffer of CTS_DELAY_BUF between a pin and its net, beside the cell
+proc buffer_pin {iterm name kind} {
+    set block [ord::get_db_block]
+    set inst  [$iterm getInst]
+    set net   [$iterm getNet]
+    set buffer [odb::dbInst_create $block $::delay_cell $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType $kind
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    return [list $buffer $net]
+}
+
+# worst hold slack over the data, scan and reset pins
+proc hold_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        set slack [get_property [iterm_pin $iterm] slack_min]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+set added   {}
+set touched {}
+set late    {}
+foreach pattern $::env(CTS_LATE_REGISTERS) {
+    set matched 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        incr matched
+        lappend late $inst
+        set name   [$inst getName]
+        set setup  [get_property [get_pins $name/D] slack_max]
+        set launch [get_property [get_pins $name/Q] slack_max]
+        set wanted [expr {$setup < $::env(ECO_LATE_SETUP) ? int(ceil(($::env(ECO_LATE_SETUP) - $setup) / $step)) : 0}]
+        set room   [expr {int(floor(($launch - $::env(ECO_SETUP_MARGIN)) / $step))}]
+        set stages [expr {max(0, min($wanted, $room))}]
+        puts [format "late clock %s after routing: setup %.3f ns at D, launch %.3f ns, hold %.3f ns, %d stages wanted, %d added" \
+                  $name $setup $launch [hold_slack $inst] $wanted $stages]
+        if {$stages < $wanted} { puts "late clock $name: launch slack allows only $stages stages" }
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            lassign [buffer_pin [$inst findITerm CLK] clock_late_routed_[llength $added] CLOCK] buffer net
+            lappend added $buffer
+            lappend touched $net
+        }
+    }
+    if {!$matched} { error "11_antenna: no register matches $pattern" }
+}
+
+# The later clock costs hold at the register's own inputs: in a trial on
+# run r16a's routed database, two stages left the scan input of up_ready,
+# fed from the next flop of its chain, at +0.001 ns at the fast corner.
+# Each input under HOLD_MARGIN takes buffers, timed one at a time with
+# the new nets still unrouted, until it meets the margin.
+foreach inst $late {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        set pin [iterm_pin $iterm]
+        set count 0
+        while {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
+            if {$count == 4} { error "11_antenna: [get_full_name $pin] still under the hold margin after 4 buffers" }
+            lassign [buffer_pin $iterm hold_late_[llength $added] SIGNAL] buffer net
+            lappend added $buffer
+            lappend touched $net
+            incr count
+        }
+        if {$count} {
+            puts [format "late clock %s: %d hold buffers, hold %.3f ns, setup %.3f ns" [get_full_name $pin] $count \
+                      [get_property $pin slack_min] [get_property $pin slack_max]]
+            if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN)} {
+                error "11_antenna: hold buffers leave [get_full_name $pin] under the setup margin"
+            }
+        }
+    }
+    set name [$inst getName]
+    puts [format "late clock %s before routing: setup %.3f ns at D, launch %.3f ns, hold %.3f ns" $name \
+              [get_property [get_pins $name/D] slack_max] [get_property [get_pins $name/Q] slack_max] [hold_slack $inst]]
+}
+
+if {[llength $added]} {
+    remove_fillers
+    global_route -start_incremental
+
+    # only the new buffers move in legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    congestion_report 11_antenna_congestion_late
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -droute_end_iter $::env(DRT_END_ITER) -verbose 1 -output_drc $reports/11_antenna_drc_late.rpt
+}
+puts "late clocks after routing: [llength $late] registers, [llength $added] buffers added"
 
 # ----------------------------------------------------------------------
 # Engine cells at the band mouths
@@ -21,7 +157,6 @@ set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
 # column's edge at the mouth of a band. Such an engine cell moves back
 # against the column edge inside its band, is legalized with every other
 # cell locked, and its nets are routed again.
-set block [ord::get_db_block]
 set clear [um $::env(ENGINE_CLEARANCE)]
 set core  [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -263,3 +398,8 @@ write_verilog -remove_cells $::env(FILL_CELLS) $flow_dir/final.v
 
 extract_corners $flow_dir/final
 stage_report 11_antenna
+foreach inst $late {
+    set name [$inst getName]
+    puts [format "late clock %s at the end: setup %.3f ns at D, launch %.3f ns, hold %.3f ns" $name \
+              [get_property [get_pins $name/D] slack_max] [get_property [get_pins $name/Q] slack_max] [hold_slack $inst]]
+}

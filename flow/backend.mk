@@ -53,6 +53,9 @@ export MACRO_OUTPUT_BUF     = sg13g2_buf_4
 export ECO_SETUP_MARGIN     = 0.12
 export ECO_MACRO_SLEW       = 0.55
 export ECO_CLOCK_PIN_SLEW   = 0.16
+# setup slack at a late register's D pin below which the last stage
+# lengthens its clock chain, ns at the slow corner
+export ECO_LATE_SETUP       = 0.25
 
 # ----------------------------------------------------------------------
 # Routing
