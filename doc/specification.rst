@@ -683,8 +683,9 @@ the interface document.
   the running streams and the waiting streams with block 0 ready are
   applied (interface, sections 7.1, 7.4 and 10). A held frame start
   leaves in that cycle only if block 0 of every stream it waits for is
-  ready, and otherwise in a later cycle with no stream applied (section
-  9).
+  ready. Otherwise it waits for the streams that are still enabled, so
+  after a BIST entry it leaves with no stream applied (interface,
+  sections 7.3 and 9).
 * The round registers of the engine (128 flops per round unit) and the
   core's copies of the register command (49 flops) take the core reset,
   so the read-data register is the only ``clk`` register without one
