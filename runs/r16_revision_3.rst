@@ -58,15 +58,43 @@ Equivalence, gate-level simulation, DRC, LVS, antenna, IR and the
 floorplan check passed. The own scripts after the floorplan check were
 not read in full before the session ended.
 
-3. Cause and next step
-======================
+3. Cause and fix
+================
 
 The only endpoint under the margin is ``up_ready``, fed from
 ``dn0_ready`` (3.6 ns input budget). The tree builder puts its clock
 0.35 ns after the mean, but after routing it stood only 0.116 ns after
 it (2.300 against 2.184 ns at the slow corner), and the routed repair,
-which only sizes cells, raised the path from -0.057 to +0.035 ns in
-the flow's timing. The planned fix is a scripted step on the routed
-database that gives this register more delay stages at its clock pin
-while the paths it launches and its hold keep their margin, followed by
-the whole sign-off again. It was not run.
+which only sizes cells, raised the path from -0.057 to +0.035 ns in the
+flow's timing. Sign-off's mean arrival, the reference of the port
+budgets, came 0.058 ns later than the flow's, hence -0.023 ns there.
+
+The last stage now lengthens the chain on the routed database (commit
+7019202). It reads the routed repair's extraction, and a late register
+whose setup slack at D is under 0.25 ns takes more delay stages at its
+clock pin, as long as the paths that it launches keep 0.12 ns. The
+register's own inputs are then timed with the new nets unrouted, and
+each one under the 0.04 ns hold margin takes buffers. The first version
+extracted inside the last stage. The detailed router then stopped on
+the rewritten wires (``DRT-1010 Unsupported non-orthogonal wire`` at
+off-grid macro pins), so the routed repair now writes its extraction
+under its own name. The second version checked hold at D only, and left
+the scan input of ``up_ready`` at +0.001 ns at the fast corner.
+
+The third version on r16a's repair database, in a trial folder:
+
+.. code-block:: text
+
+   late clock up_ready$_DFF_PN0_ after routing: setup 0.035 ns at D, launch 1.435 ns, hold 0.092 ns, 2 stages wanted, 2 added
+   late clock up_ready$_DFF_PN0_/SCD: 1 hold buffers, hold 0.049 ns, setup 6.183 ns
+   late clock up_ready$_DFF_PN0_ at the end: setup 0.218 ns at D, launch 1.236 ns, hold 0.061 ns
+
+================================ ============ ============
+Flow figure, last stage          r16a         trial
+================================ ============ ============
+``up_ready``/D setup, slow       +0.035 ns    +0.218 ns
+Worst setup, slow                +0.035 ns    +0.151 ns
+Worst hold, fast                 +0.041 ns    +0.041 ns
+``up_ready`` clock, slow, max    2.54 ns      2.75 ns
+Routing markers, antenna nets    0, 0         0, 0
+================================ ============ ============
