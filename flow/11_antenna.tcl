@@ -61,9 +61,8 @@ proc hold_slack {inst} {
     return $worst
 }
 
-set added   {}
-set touched {}
-set late    {}
+set plans {}
+set late  {}
 foreach pattern $::env(CTS_LATE_REGISTERS) {
     set matched 0
     foreach inst [$block getInsts] {
@@ -79,13 +78,26 @@ foreach pattern $::env(CTS_LATE_REGISTERS) {
         puts [format "late clock %s after routing: setup %.3f ns at D, launch %.3f ns, hold %.3f ns, %d stages wanted, %d added" \
                   $name $setup $launch [hold_slack $inst] $wanted $stages]
         if {$stages < $wanted} { puts "late clock $name: launch slack allows only $stages stages" }
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            lassign [buffer_pin [$inst findITerm CLK] clock_late_routed_[llength $added] CLOCK] buffer net
-            lappend added $buffer
-            lappend touched $net
-        }
+        if {$stages > 0} { lappend plans [list $inst $stages] }
     }
     if {!$matched} { error "11_antenna: no register matches $pattern" }
+}
+
+# The incremental global route starts before the netlist changes, so
+# that it routes every net that they make or touch.
+set added   {}
+set touched {}
+if {[llength $plans]} {
+    remove_fillers
+    global_route -start_incremental
+}
+foreach plan $plans {
+    lassign $plan inst stages
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        lassign [buffer_pin [$inst findITerm CLK] clock_late_routed_[llength $added] CLOCK] buffer net
+        lappend added $buffer
+        lappend touched $net
+    }
 }
 
 # The later clock costs hold at the register's own inputs: in a trial on
@@ -93,7 +105,8 @@ foreach pattern $::env(CTS_LATE_REGISTERS) {
 # fed from the next flop of its chain, at +0.001 ns at the fast corner.
 # Each input under HOLD_MARGIN takes buffers, timed one at a time with
 # the new nets still unrouted, until it meets the margin.
-foreach inst $late {
+foreach plan $plans {
+    set inst [lindex $plan 0]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         if {[[$iterm getMTerm] getName] eq "CLK"} continue
@@ -119,10 +132,7 @@ foreach inst $late {
               [get_property [get_pins $name/D] slack_max] [get_property [get_pins $name/Q] slack_max] [hold_slack $inst]]
 }
 
-if {[llength $added]} {
-    remove_fillers
-    global_route -start_incremental
-
+if {[llength $plans]} {
     # only the new buffers move in legalization
     set locked {}
     foreach inst [$block getInsts] {
@@ -143,6 +153,17 @@ if {[llength $added]} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route -droute_end_iter $::env(DRT_END_ITER) -verbose 1 -output_drc $reports/11_antenna_drc_late.rpt
+
+    # In a first version the buffers were added before the incremental
+    # route started, and the net from the last clock stage to up_ready
+    # was left without a wire, which only sign-off found (an open).
+    foreach buffer $added {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] eq "NULL"} { error "11_antenna: [$net getName] of [$buffer getName] has no wire" }
+        }
+    }
 }
 puts "late clocks after routing: [llength $late] registers, [llength $added] buffers added"
 
