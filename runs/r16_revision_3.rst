@@ -79,22 +79,34 @@ extracted inside the last stage. The detailed router then stopped on
 the rewritten wires (``DRT-1010 Unsupported non-orthogonal wire`` at
 off-grid macro pins), so the routed repair now writes its extraction
 under its own name. The second version checked hold at D only, and left
-the scan input of ``up_ready`` at +0.001 ns at the fast corner.
+the scan input of ``up_ready`` at +0.001 ns at the fast corner. The
+third version (commit 7019202) was built in r16a's checkout, and the
+record run on that build found an open that the flow's own reports did
+not show:
 
-The third version on r16a's repair database, in a trial folder:
+.. code-block:: text
+
+   fail opens: 1 of 48854 signal nets open: clock_late_routed_1_net (up_ready$_DFF_PN0_/CLK on Metal1
+        at 1292.598 799.725 um does not reach clock_late_routed_1/X)
+
+The buffers had been added before the incremental global route started,
+and that net got no wire. The run was stopped. The fourth version
+(commit 92c5ac9) starts the incremental route first and fails if a net
+of a new buffer has no wire after detailed routing, a check that fails
+on 7019202's database. On r16a's repair database, in a trial folder:
 
 .. code-block:: text
 
    late clock up_ready$_DFF_PN0_ after routing: setup 0.035 ns at D, launch 1.435 ns, hold 0.092 ns, 2 stages wanted, 2 added
    late clock up_ready$_DFF_PN0_/SCD: 1 hold buffers, hold 0.049 ns, setup 6.183 ns
-   late clock up_ready$_DFF_PN0_ at the end: setup 0.218 ns at D, launch 1.236 ns, hold 0.061 ns
+   late clock up_ready$_DFF_PN0_ at the end: setup 0.230 ns at D, launch 1.218 ns, hold 0.052 ns
 
 ================================ ============ ============
 Flow figure, last stage          r16a         trial
 ================================ ============ ============
-``up_ready``/D setup, slow       +0.035 ns    +0.218 ns
+``up_ready``/D setup, slow       +0.035 ns    +0.230 ns
 Worst setup, slow                +0.035 ns    +0.151 ns
 Worst hold, fast                 +0.041 ns    +0.041 ns
-``up_ready`` clock, slow, max    2.54 ns      2.75 ns
+``up_ready`` clock, slow, max    2.54 ns      2.76 ns
 Routing markers, antenna nets    0, 0         0, 0
 ================================ ============ ============
