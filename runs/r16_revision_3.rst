@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. r16_revision_3.rst     revision 3 build from the RTL, not signed off
+.. r16_revision_3.rst     revision 3 build from the RTL, release 1.5
 .. ----------------------------------------------------------------------
 
-=====================================================
-Run r16: revision 3 from the RTL, not signed off
-=====================================================
+=================================
+Run r16: revision 3 from the RTL
+=================================
 
 Revision 2 (release 1.4) broke two rules of *Ochre-HRC cipher block:
 interface*. A frame start accepted at the third rising edge of ``clk``
@@ -110,3 +110,55 @@ Worst hold, fast                 +0.041 ns    +0.041 ns
 ``up_ready`` clock, slow, max    2.54 ns      2.76 ns
 Routing markers, antenna nets    0, 0         0, 0
 ================================ ============ ============
+
+4. Sign-off of the release build
+================================
+
+``make final`` at 92c5ac9 in r16a's checkout rebuilt the last stage and
+the GDS (5 min 55 s), with a netlist, DEF and GDS equal to the trial's
+(the DEF compared with ``cmp``). The runs on that build, in order:
+
+* ``signoff run --record`` from the repository, lock compared: SIGNOFF
+  PASS, 29 checks, goals 7 of 7. The record is commit 66a6e27.
+* ``signoff run --release`` from the repository at 66a6e27, lock and
+  record compared: SIGNOFF PASS, 30 checks
+  (``runs/r16a_release_excerpt.txt``).
+* ``make signoff`` at 66a6e27 in r16a's checkout, which reused the
+  build's stages: SIGNOFF PASS, 29 checks, with every own script
+  passing, exit 0 (37 min 18 s). The own scripts gave: floorplan check
+  0 failed, routing rule 0 of 13,248 gcells over capacity, scan shift,
+  BIST, four-state and reset simulations passing, IR drop at peak
+  19.48 mV VDD and 15.09 mV VSS, TopMetal2 spacing 0 violations, SRAM
+  input slew 8.3% under at slow. Its lock check is N/A, because the
+  build's checkout has no lock folder beside it. The record and release
+  runs compared the lock. The congestion map is that of r16a's global
+  route; it was not mapped again after the last stage.
+* ``make handoff`` at 66a6e27: every view written and read back without
+  fault (4 min 48 s), mean clock-to-output 2.309 ns slow, 1.438 ns
+  typical and 0.947 ns fast, against 2.287, 1.429 and 0.947 ns in run
+  r15a. The BIST model equals the functional one at every corner (375
+  arcs on 246 pins).
+
+The figures of the build, from the record run and the own scripts:
+
+================================== =============== ===============
+Figure                             r15a (1.4)      r16a (1.5)
+================================== =============== ===============
+Setup, slow                        +0.123 ns       +0.151 ns
+Hold, fast                         +0.045 ns       +0.041 ns
+Port skew, slow                    0.354 ns        0.489 ns
+``clk`` skew, slow                 0.487 ns        0.615 ns
+Clock-pin slew, typical            98.1 ps         97.3 ps
+Worst SRAM input slew, slow        7.2% under      8.3% under
+Cells placed                       48,526          48,271
+Cell area                          734,930 um2     732,021 um2
+Power, bounding load               145.3 mW        145.2 mW
+Static IR drop, VDD                1.454%          1.453%
+Static IR drop at peak, VDD        19.55 mV        19.48 mV
+================================== =============== ===============
+
+The port skew is that of ``up_ready``, now 0.011 ns under the 0.5 ns
+limit, and it sets the routed ``clk`` skew as well. The worst setup path
+at the slow corner is no longer the one to ``up_ready`` but one to a
+round-unit state register. At the typical and fast corners the path from
+``dn0_ready`` to ``up_ready`` is still the worst (+1.323 and +1.973 ns).

@@ -70,6 +70,8 @@ a1    75b526f*     antenna stage 2            +0.124    0.000     +0.045      no
 r15a  9710edb      GDS, release  2            +0.123    0.000     +0.045      0          0         734,930
 r15d  9710edb      GDS           2            +0.123    0.000     +0.045      0          0         734,930
 r16a  f3bd713      GDS           2            -0.023    -0.023    +0.041      0          0         731,994
+r16a  7019202      GDS           2            +0.151    0.000     +0.041      0          0         732,021
+r16a  92c5ac9      GDS, release  2            +0.151    0.000     +0.041      0          0         732,021
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -102,9 +104,10 @@ Records:
 - r13: *Run r13: release 1.2, area and clock-tree work*
 - r14: *Run r14: release 1.3, revision 1 as an ECO*
 - r15: *Run r15: release 1.4, revision 2 from the RTL*
+- r16: *Run r16: revision 3 from the RTL*
 
-The file ``signoff.csv`` holds the main figures of run r15a, the release
-1.4 build, for ``hrc_cipher`` and those of run r14d for
+The file ``signoff.csv`` holds the main figures of run r16a, the release
+1.5 build, for ``hrc_cipher`` and those of run r14d for
 ``hrc_cipher_eco``, as the sign-off command writes them (``signoff run
 ... --record``), against which its record check compares later runs.
 
@@ -143,3 +146,12 @@ build. Run r15d is ``make final signoff`` on a clean checkout of
 9710edb; its netlist, DEF and GDS equal r15a's, so its row repeats
 r15a's figures, and its sign-off was stopped.
 
+Run r16a is described in run record r16. It is ``make final signoff``
+on a clean checkout of f3bd713, revision 3's RTL; its first row gives
+sign-off's setup and hold, with one endpoint under 0. Its checkout then
+moved to 7019202, where ``make final`` rebuilt the routed repair, the
+last stage and the GDS. That row gives the flow's figures, and its
+record run was stopped when sign-off found an open on a new clock net.
+At 92c5ac9 ``make final`` rebuilt the last stage and the GDS, equal to a
+trial of the same stage on r16a's repair database in a trial folder.
+That row gives sign-off's setup and hold and is the release 1.5 build.

@@ -6,93 +6,118 @@ re-encrypts every word for two downstream links, each stream under its own
 session key in AES-128 counter mode. One engine of two pipelined round units
 serves the three streams round-robin; round keys sit in four 64x64 SRAM macros
 and keystream in three FIFOs of two 256x64 macros each. The block is one flat
-level of about 46,000 cells after synthesis (36,110 without buffers and ties,
-48,526 placed) and ten macros, with full scan, clock gating, memory BIST on
+level of about 46,000 cells after synthesis (36,091 without buffers and ties,
+48,271 placed) and ten macros, with full scan, clock gating, memory BIST on
 every macro and a four-phase register port on its own clock.
 
-![Routed layout, revision 2](runs/r15a_routed.png)
+![Routed layout, revision 3](runs/r16a_routed.png)
 
-The picture shows the routed layout of run r15a, revision 2 (release
-1.4): macro columns west and east, the fuse-bank keep-out at the
+The picture shows the routed layout of run r16a, revision 3 (release
+1.5): macro columns west and east, the fuse-bank keep-out at the
 north-east corner, the engine in the middle.
 
-**Status of the main branch: revision 3 RTL, not signed off.** Revision 3
-(`REVISION` reads 3) mends two rules that revision 2 breaks (specification,
-section 11.2, and interface, section 5.4). Its bench passes 12 of 12
-runs, and its first layout, run r16a, reads SIGNOFF FAIL on one setup
-path at the slow corner (-0.023 ns, `dn0_ready` to `up_ready`) and on
-the setup goal (run record r16). The figures below and the integration
-datasheet remain those of release 1.4.
-
-**Status: signed off, release 1.4 (revision 2).** Revision 2 keeps the registers of
-revision 1 (`NEXT_FRAME_LO`, `NEXT_FRAME_HI`, `REVISION`) and mends
-three of its rules (specification, section 11.2): the fuse loader holds
-`fuse_addr` until it samples `fuse_ack` low after a capture, a stream
-never starts in a cycle in which it is disabled, and the core reset
-clears the round registers and the core's copies of the register
-command. `REVISION` reads 2. The block is built by the flow from the
-RTL (run record r15); revision 1's ECO scripts and patches stay in the
-tree outside the build and CI and run at tag `v1.3` (commit 05d8f9c).
-Release 1.4 carries the design, flow and constraints of commit
-9710edb and the record of its build, run r15a (commit 80a911e).
-`signoff run --record` and `signoff run --release` on that build, from
-the repository with the lock compared, read SIGNOFF PASS, and `make
-signoff` at the record's commit, which reused the build's stages, read
-SIGNOFF PASS with every own script passing (run record r15, section 4).
+**Status: signed off, release 1.5 (revision 3).** Revision 3 keeps the
+registers of revision 1 (`NEXT_FRAME_LO`, `NEXT_FRAME_HI`, `REVISION`)
+and every rule of the interface (specification, section 11.2). Against
+release 1.4 it mends two rules that revision 2 broke: a frame start
+accepted just before a BIST run disables the streams starts the waiting
+streams whose block 0 is ready, and after test mode the fuse loader
+reads the constant again from word 0 whichever of `test_mode` and
+`fuse_ack` falls first. `REVISION` reads 3. The block is built by the
+flow from the RTL (run record r16). Release 1.5 carries the design,
+flow and constraints of commit 92c5ac9 and the record of its build, run
+r16a (commit 66a6e27). `signoff run --record` and `signoff run
+--release` on that build, from the repository with the lock compared,
+read SIGNOFF PASS, and `make signoff` at the record's commit, which
+reused the build's stages, read SIGNOFF PASS with every own script
+passing (run record r16, section 4). Revision 1's ECO scripts and
+patches stay in the tree outside the build and CI and run at tag `v1.3`
+(commit 05d8f9c).
 
 ## Targets and measured results
 
-Run r15a is `make final signoff` on a clean checkout of commit 0c695cc,
-moved to commit 9710edb, where `make final` rebuilt the last stage and
-the GDS (run record r15, section 3). Figures come from `signoff run --record` on that build
+Run r16a is `make final signoff` on a clean checkout of commit f3bd713,
+moved to commit 92c5ac9, where `make final` rebuilt the routed repair,
+the last stage and the GDS (run record r16, section 3). Figures come from `signoff run --record` on that build
 and from the project's own scripts on its final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate (workload, steady window) | >= 8.0 bits/cycle | 8.533 | sign-off bench, r15a, 9710edb |
-| Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, r15a, 9710edb |
-| Bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), with the fuse-address window in every run and the BIST sweep across a held frame start in `test=bist` | sign-off bench, r15a, 9710edb |
-| Line / branch coverage | >= 90% / 90% | 99.8% / 99.2% | sign-off coverage, r15a, 9710edb |
-| Mutants caught (all / control) | >= 85% / 70% | 96.7% (29 of 30) / 90.0% (18 of 20) | sign-off mutants, r15a, 9710edb |
-| Synthesized cells (ROUND_UNITS = 2) | nearest 31,000 among the units that meet 8.0 bits/cycle | 46,429 by sign-off's count (flow: 46,439; 36,110 without buffers and ties) | sign-off size, r15a, 9710edb |
-| Outline | 1.6:1, frozen at RTL freeze from 46% starting utilization | 2455.20 x 1534.68 um (1.600:1), the frozen outline; die-area goal met | make check-floorplan, sign-off goals, r15a, 9710edb |
-| Utilization after repair, final database | <= 0.49 | 0.482 (cells 734,930 um2) | make check-floorplan, r15a, 9710edb |
-| Keep-out, north-east | about 15% | 15.0% | make check-floorplan, r15a, 9710edb |
-| Scan chains | 8, balanced within 5% | 8, 702 flops on each `clk` chain (0.0%), chain 0 of 88 `reg_clk` flops | make check-floorplan, r15a, 9710edb |
-| Engine clearance beside the columns | no engine cell within 100 um | 0 of 466 at each column | make check-floorplan, r15a, 9710edb |
-| Equivalence, final netlist to synthesized netlist / to RTL | proved | 6 of 6 items each | sign-off equiv, rtl, r15a, 9710edb |
-| Gate-level simulation | 12 runs on both netlists | 24 of 24 pass | sign-off gatesim, r15a, 9710edb |
-| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r15a, 9710edb |
-| Setup, slow corner, routed | >= 0 (release target +0.1 ns, goal) | +0.123 ns (BIST compare of a key-bank wrapper) | sign-off slack, goals, r15a, 9710edb |
-| Setup, typical and fast corners | >= 0 | +1.438 ns, +2.078 ns | sign-off slack, r15a, 9710edb |
-| Hold, every corner and mode | >= 0 (goal) | +0.045 ns (fast) | sign-off slack, goals, r15a, 9710edb |
-| Recovery and removal of the resets | >= 0 | recovery +2.414 ns (core reset at a round register, slow), removal +0.447 ns (register-port reset, fast) | sign-off slack, r15a, 9710edb |
-| Clock-pin slew, typical | <= 150 ps (release target 120 ps, goal) | 98.1 ps | sign-off clocks, goals, r15a, 9710edb |
-| Port skew | <= 0.5 ns | 0.354 ns (`up_ready`, clocked late on purpose) | sign-off clocks, r15a, 9710edb |
-| Clock skew and mean insertion, `clk`, slow |  | 0.487 ns; mean 2.140 ns (integration datasheet, section 3) | flow, sign-off clocks, r15a, 9710edb |
-| Slew, capacitance and fanout | within Liberty | 0 pins over at every corner and mode; closest a FIFO macro data input at 0.5523 ns against 0.5952 and a key macro output at 62.44 fF against 64 | sign-off electrical, r15a, 9710edb |
-| SRAM input slew | at least 5% under the limit at every corner | 7.2% under at slow (0.5523 ns), 23.3% typical, 24.1% fast | make sram-slew, r15a, 9710edb |
-| Routing markers, shorts, opens | 0 | 0 | sign-off routing, r15a, 9710edb |
-| Antenna | 0 nets | 0 | sign-off antenna, r15a, 9710edb |
-| DRC / LVS | clean | clean / clean (the macros are black boxes to the DRC deck) | sign-off drc, lvs, r15a, 9710edb |
-| Power at the bounding load | at most release 1.1's 154.0 mW | 145.3 mW | sign-off power, r15a, 9710edb |
-| Static IR drop at the bounding load (locked) | <= 1.6% | 1.454% (17.4 mV) VDD, 1.110% VSS | sign-off ir, r15a, 9710edb |
-| Peak load (1.25 x BIST, estimate) |  | 169.4 mW, 141.1 mA a rail | make ir-em, r15a, 9710edb |
-| Static IR drop at peak | <= 2% (24 mV) | 19.55 mV VDD (1.63%), 15.19 mV VSS | make ir-em, r15a, 9710edb |
-| Current density at peak | < 70% of the LEF limit | 0.59 of it (TopVia2, per cut) | make ir-em, r15a, 9710edb |
-| TM2.bR spacing / supply taps reachable on TopMetal2 | 0 / 10 of 10 | 0 / 10 of 10 | make tm2-spacing, check-floorplan, r15a, 9710edb |
-| Routing rule: no gcell over capacity in the strips and bands | 0 | 0 of 13,248 | make congestion, r15a, 9710edb |
-| Scan shift through all chains | every bit | 8 chains, 5,002 flops pass, macros idle | make scan-sim, r15a, 9710edb |
-| Flop states after the test-entry reset | every flop at reset but the registers without reset | 0 of 5,002 differ in both cases (81 exempt flops) | make reset-sim, r15a, 9710edb |
-| BIST on the final netlist | pass, fault found | pass, stuck cells found in a FIFO macro and a key macro | make bist-sim, r15a, 9710edb |
-| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r15a, 9710edb |
-| Hand-off views read back | every view | every view; mean clock-to-output 2.287 ns slow, 1.429 typical, 0.947 fast | make handoff, r15a, 9710edb |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `signoff run --record` (29 checks, lock compared), in the release run (30 checks, lock and record compared; `runs/r15a_release_excerpt.txt`) and in `make signoff` at the record's commit 80a911e (29 checks, every own script passing, exit 0) | sign-off, r15a, 9710edb |
+| Stream rate (workload, steady window) | >= 8.0 bits/cycle | 8.533 | sign-off bench, r16a, 92c5ac9 |
+| Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, r16a, 92c5ac9 |
+| Bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), with the fuse-address window in every run, the BIST sweep across a held frame start and a frame start at each of the first six edges of a BIST run in `test=bist`, and the fuse restart after test mode in `test=testmode` | sign-off bench, r16a, 92c5ac9 |
+| Line / branch coverage | >= 90% / 90% | 99.8% / 99.2% | sign-off coverage, r16a, 92c5ac9 |
+| Mutants caught (all / control) | >= 85% / 70% | 96.7% (29 of 30) / 90.0% (18 of 20) | sign-off mutants, r16a, 92c5ac9 |
+| Synthesized cells (ROUND_UNITS = 2) | nearest 31,000 among the units that meet 8.0 bits/cycle | 46,511 by sign-off's count (flow: 46,521; 36,091 without buffers and ties) | sign-off size, r16a, 92c5ac9 |
+| Outline | 1.6:1, frozen at RTL freeze from 46% starting utilization | 2455.20 x 1534.68 um (1.600:1), the frozen outline; die-area goal met | make check-floorplan, sign-off goals, r16a, 92c5ac9 |
+| Utilization after repair, final database | <= 0.49 | 0.481 (cells 732,021 um2) | make check-floorplan, r16a, 92c5ac9 |
+| Keep-out, north-east | about 15% | 15.0% | make check-floorplan, r16a, 92c5ac9 |
+| Scan chains | 8, balanced within 5% | 8, 702 flops on each `clk` chain (0.0%), chain 0 of 88 `reg_clk` flops | make check-floorplan, r16a, 92c5ac9 |
+| Engine clearance beside the columns | no engine cell within 100 um | 0 of 469 at each column | make check-floorplan, r16a, 92c5ac9 |
+| Equivalence, final netlist to synthesized netlist / to RTL | proved | 6 of 6 items each | sign-off equiv, rtl, r16a, 92c5ac9 |
+| Gate-level simulation | 12 runs on both netlists | 24 of 24 pass | sign-off gatesim, r16a, 92c5ac9 |
+| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r16a, 92c5ac9 |
+| Setup, slow corner, routed | >= 0 (release target +0.1 ns, goal) | +0.151 ns (round-unit state register) | sign-off slack, goals, r16a, 92c5ac9 |
+| Setup, typical and fast corners | >= 0 | +1.323 ns, +1.973 ns | sign-off slack, r16a, 92c5ac9 |
+| Hold, every corner and mode | >= 0 (goal) | +0.041 ns (fast, a key macro's BIST address) | sign-off slack, goals, r16a, 92c5ac9 |
+| Recovery and removal of the resets | >= 0 | recovery +2.574 ns (core reset at a round register, slow), removal +0.248 ns (core reset at a session-key register, fast) | sign-off slack, r16a, 92c5ac9 |
+| Clock-pin slew, typical | <= 150 ps (release target 120 ps, goal) | 97.3 ps | sign-off clocks, goals, r16a, 92c5ac9 |
+| Port skew | <= 0.5 ns | 0.489 ns (`up_ready`, clocked late on purpose; 0.011 ns under the limit) | sign-off clocks, r16a, 92c5ac9 |
+| Clock skew and mean insertion, `clk`, slow |  | 0.615 ns (`up_ready` is the latest pin); mean 2.136 ns (integration datasheet, section 3) | flow, sign-off clocks, r16a, 92c5ac9 |
+| Slew, capacitance and fanout | within Liberty | 0 pins over at every corner and mode; closest a FIFO macro data input at 0.5459 ns against 0.5952 and a key macro output at 61.96 fF against 64 | sign-off electrical, r16a, 92c5ac9 |
+| SRAM input slew | at least 5% under the limit at every corner | 8.3% under at slow (0.5459 ns), 13.3% typical, 13.5% fast | make sram-slew, r16a, 92c5ac9 |
+| Routing markers, shorts, opens | 0 | 0 | sign-off routing, r16a, 92c5ac9 |
+| Antenna | 0 nets | 0 | sign-off antenna, r16a, 92c5ac9 |
+| DRC / LVS | clean | clean / clean (the macros are black boxes to the DRC deck) | sign-off drc, lvs, r16a, 92c5ac9 |
+| Power at the bounding load | at most release 1.1's 154.0 mW | 145.2 mW | sign-off power, r16a, 92c5ac9 |
+| Static IR drop at the bounding load (locked) | <= 1.6% | 1.453% (17.4 mV) VDD, 1.112% VSS | sign-off ir, r16a, 92c5ac9 |
+| Peak load (1.25 x BIST, estimate) |  | 168.4 mW, 140.4 mA a rail | make ir-em, r16a, 92c5ac9 |
+| Static IR drop at peak | <= 2% (24 mV) | 19.48 mV VDD (1.62%), 15.09 mV VSS | make ir-em, r16a, 92c5ac9 |
+| Current density at peak | < 70% of the LEF limit | 0.58 of it (TopVia2, per cut) | make ir-em, r16a, 92c5ac9 |
+| TM2.bR spacing / supply taps reachable on TopMetal2 | 0 / 10 of 10 | 0 / 10 of 10 | make tm2-spacing, check-floorplan, r16a, 92c5ac9 |
+| Routing rule: no gcell over capacity in the strips and bands | 0 | 0 of 13,248 | make congestion, r16a, 92c5ac9 |
+| Scan shift through all chains | every bit | 8 chains, 5,002 flops pass, macros idle | make scan-sim, r16a, 92c5ac9 |
+| Flop states after the test-entry reset | every flop at reset but the registers without reset | 0 of 5,002 differ in both cases (81 exempt flops) | make reset-sim, r16a, 92c5ac9 |
+| BIST on the final netlist | pass, fault found | pass, stuck cells found in a FIFO macro and a key macro | make bist-sim, r16a, 92c5ac9 |
+| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r16a, 92c5ac9 |
+| Hand-off views read back | every view | every view; mean clock-to-output 2.309 ns slow, 1.438 typical, 0.947 fast | make handoff, r16a, 92c5ac9 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `signoff run --record` (29 checks, lock compared), in the release run (30 checks, lock and record compared; `runs/r16a_release_excerpt.txt`) and in `make signoff` at the record's commit 66a6e27 (29 checks, every own script passing, exit 0) | sign-off, r16a, 92c5ac9 |
 
 The peak-load figures rest on the macros' Liberty energy for BIST and an
 assumed activity for the workload, so they are estimates. The current
 density is read per cut of each via array, the reading that the check
 judges.
+
+## Release 1.5
+
+Release 1.5 is tagged `v1.5`. It holds revision 3, built by the flow
+from the RTL: the design, flow and constraints of commit 92c5ac9, the
+record of run r16a (commit 66a6e27) and the documents of the release.
+Each of the two mends has a test that fails on release 1.4 (run record
+r16, section 1): `test=bist` accepts a frame start at each of the first
+six edges after `bist_en` rises, and `test=testmode` restarts the fuse
+load after test mode with `fuse_ack` still high, after each of words 0,
+1 and 2. The first layout of revision 3 missed setup by 0.023 ns at
+`up_ready`, whose late clock had lost most of its offset in routing. The
+last stage now lengthens that clock on the routed database and buffers
+the register's own inputs that lose hold (run record r16, section 3).
+Against release 1.4 (run r15a):
+
+| Item | Release 1.4 (r15a) | Release 1.5 (r16a) |
+|---|---|---|
+| Setup, slow corner | +0.123 ns | +0.151 ns |
+| Hold, worst corner | +0.045 ns | +0.041 ns |
+| Clock-pin slew at typical | 98.1 ps | 97.3 ps |
+| Worst SRAM input slew, slow | 0.5523 ns (7.2% under) | 0.5459 ns (8.3% under) |
+| Port skew | 0.354 ns | 0.489 ns |
+| Mean insertion, `clk`, slow | 2.140 ns | 2.136 ns |
+| Synthesized cells (sign-off) | 46,429 | 46,511 |
+| Cells placed | 48,526 | 48,271 |
+| Cell area | 734,930 um2 | 732,021 um2 |
+| Utilization after repair | 0.482 | 0.481 |
+| Power at the bounding load | 145.3 mW | 145.2 mW |
+| Static IR drop, VDD | 1.454% | 1.453% |
+| Static IR drop at peak, VDD | 19.55 mV | 19.48 mV |
 
 ## Release 1.4
 
@@ -235,10 +260,14 @@ release 1.0 to 1.1 in the run records r11 and r12.
 
 ## Open items
 
-- Mean insertion is 2.140 ns at the slow corner against the aim of
+- Mean insertion is 2.136 ns at the slow corner against the aim of
   about 2.0 ns (integration datasheet, section 3), and the routed skew of
-  `clk` 0.487 ns (release 1.2: 0.355 ns).
-- The worst key macro output load is 62.44 fF against 64.
+  `clk` 0.615 ns, of which `up_ready`'s late clock is the top (release
+  1.2: 0.355 ns).
+- Port skew is 0.489 ns against 0.5, so `up_ready`'s clock has 0.011 ns
+  left. A later clock there would need the input path from `dn0_ready`
+  and `dn1_ready` shortened instead.
+- The worst key macro output load is 61.96 fF against 64.
 - Continuous integration takes longer than the aim of about 20 min:
   `.ci/run` on a clean clone with an empty environment passed in
   23 min 20 s at 017b55a on an idle machine (global placement 1,142 s),
@@ -254,13 +283,13 @@ stages (review row D4, rtl check), both macro wrappers share one BIST data
 module (review row D5, equivalence proof), and, after release 1.0, each
 wrapper registers its BIST lines and stages its compare (review row D6,
 reviewed before it was built, covered by `test=bist_faults`). Revisions
-1 and 2 changed the RTL afterwards, each with its tests (specification,
+1, 2 and 3 changed the RTL afterwards, each with its tests (specification,
 section 11).
 
 ## Known weaknesses
 
-- Mutants that survive the bench, within the bars: on revision 2's RTL
-  (run r15a) 29 of 30 and 18 of 20 are caught. The survivors are the
+- Mutants that survive the bench, within the bars: on revision 3's RTL
+  (run r16a) 29 of 30 and 18 of 20 are caught, as on revision 2. The survivors are the
   reset term of a FIFO capture-register clock-gate enable (it changes
   only what a capture register holds in test mode, which no port shows
   before the chains exist), the key expander's busy flag (STATUS reads a
@@ -270,18 +299,29 @@ section 11).
   seen only by a bench that looks inside the block, which the sign-off
   bench rules exclude. Release 1.2's run (r13b) caught 30 of 30 and 18
   of 20.
-- The BIST sweep across a held frame start runs at `ROUND_UNITS` 2
-  only, because the bench cannot override the parameter, and it holds
-  the all-or-none rule for the held word; the other BIST runs judge each
-  stream of a held word on its own. The fuse bank drops `fuse_ack` three
-  cycles after `fuse_req` falls in every run; other drop delays are not
-  run, and no run resets the core during a load.
+- The BIST sweep across a held frame start and the six-edge trial of a
+  frame start at a BIST run's start run at `ROUND_UNITS` 2 only in the
+  sign-off bench, because the bench cannot override the parameter
+  (scratch runs at 1 and 3 passed, run record r16, section 1). The sweep
+  holds the all-or-none rule for the held word; the other BIST runs judge
+  each stream of a held word on its own. In the six-edge trial, the
+  expected keystream comes from the bench's own scoreboard, and a word
+  at the fourth edge has two allowed outcomes of which only one was seen.
+  The fuse bank drops `fuse_ack` three cycles after `fuse_req` falls in
+  every run but the restart after test mode, and no run resets the core
+  during a load. In that restart `test_mode` always rises before the
+  first falling edge of `fuse_ack` after the capture.
+- The placement stage leaves one buffer without a load (`place16349`,
+  sg13g2_buf_1 on a round-unit loop register, present from placement in
+  run r16a); it is in the signed-off layout and costs one cell and one
+  input load.
 - `make reset-sim` is a zero-delay, two-state simulation; recovery and
   removal of the new reset loads are judged by sign-off's timing, not by
   the simulation.
-- Not covered by the bench: the fuse loader's branch for `test_mode`
-  while `fuse_ack` is still high after a capture (branch coverage names
-  `rtl/hrc_fuse_loader.sv:42`).
+- Branches not covered by the bench (run r16a): test mode after the
+  fuse constant is loaded (`rtl/hrc_fuse_loader.sv:44`, else), the word
+  counter held at its maximum (`rtl/hrc_datapath.sv:153`) and the BIST
+  controller's default state (`rtl/hrc_mbist.sv:158`).
 - A frame start accepted at the edge at which a `FRAME_LEN` write takes
   effect is judged against the old length; the interface does not state
   this one-edge case. The bench still waits up to 300 cycles for block 0
