@@ -124,8 +124,8 @@ module hrc_datapath (
   // After an error the next frame start waits here for block 0 of every
   // stream that was running, so that those streams restart on it. A
   // stream leaves the set when its registered state is disabled, so in the
-  // cycle of a disable the word still waits for every recovering stream:
-  // it leaves then with all of them, or in a later cycle with none.
+  // cycle of a disable the word leaves only with every recovering stream,
+  // and later waits for those still enabled (none after a BIST entry).
   assign recover_live  = recover & stream_active;
   assign recover_ready = ((recover_live & ~start_ready) == 3'b000);
   assign hold          = ir_valid && ir_sof
