@@ -162,3 +162,7 @@ limit, and it sets the routed ``clk`` skew as well. The worst setup path
 at the slow corner is no longer the one to ``up_ready`` but one to a
 round-unit state register. At the typical and fast corners the path from
 ``dn0_ready`` to ``up_ready`` is still the worst (+1.323 and +1.973 ns).
+
+Continuous integration (``.ci/run`` on a clean clone of 5723927, with
+an empty environment and no other run on the machine) passed 3 of 3
+steps in 17 min 26 s, with global placement at 856 s.

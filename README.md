@@ -268,12 +268,12 @@ release 1.0 to 1.1 in the run records r11 and r12.
   left. A later clock there would need the input path from `dn0_ready`
   and `dn1_ready` shortened instead.
 - The worst key macro output load is 61.96 fF against 64.
-- Continuous integration takes longer than the aim of about 20 min:
-  `.ci/run` on a clean clone with an empty environment passed in
-  23 min 20 s at 017b55a on an idle machine (global placement 1,142 s),
-  and in 17 min 42 s at 80a911e beside a flow run and a sign-off run
-  (global placement 835 s), so its length follows the placement's run
-  time (run record r15).
+- Continuous integration runs near the aim of about 20 min, and its
+  length follows global placement's run time: `.ci/run` on a clean
+  clone with an empty environment passed in 17 min 26 s at 5723927 with
+  no other run on the machine (global placement 856 s, run record r16),
+  but in 23 min 20 s at 017b55a on an idle machine (global placement
+  1,142 s, run record r15).
 - Sizing for power at global route lost the 0.1 ns setup margin in a
   trial and is not in the flow.
 
