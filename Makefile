@@ -90,7 +90,7 @@ include flow/handoff.mk
 # Model and continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: model-test cases signoff-ci ci
+.PHONY: model-test cases signoff-ci bench-units ci
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -101,7 +101,11 @@ cases:
 signoff-ci:
 	signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 
-ci: model-test signoff-ci ci-flow
+# The testbench's runs at ROUND_UNITS 3, where the third round unit reads the key cache
+bench-units:
+	$(PYTHON) scripts/bench_units.py --units 3 --work build/bench-units
+
+ci: model-test signoff-ci bench-units ci-flow
 
 # ----------------------------------------------------------------------
 # Sign-off of the routed block
@@ -119,4 +123,5 @@ signoff: gds
 	$(MAKE) ir-em POWER_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) tm2-spacing POWER_GDS=$(FLOW)/final.gds || status=1; \
 	$(MAKE) sram-slew || status=1; \
+	$(MAKE) bench-units || status=1; \
 	exit $$status
