@@ -105,6 +105,8 @@ Records:
 - r14: *Run r14: release 1.3, revision 1 as an ECO*
 - r15: *Run r15: release 1.4, revision 2 from the RTL*
 - r16: *Run r16: revision 3 from the RTL*
+- r17: *Run r17: testbench at three round units* (testbench runs only,
+  no layout, so no row in the table)
 
 The file ``signoff.csv`` holds the main figures of run r16a, the release
 1.5 build, for ``hrc_cipher`` and those of run r14d for

@@ -46,6 +46,7 @@ and from the project's own scripts on its final database.
 | Stream rate (workload, steady window) | >= 8.0 bits/cycle | 8.533 | sign-off bench, r16a, 92c5ac9 |
 | Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, r16a, 92c5ac9 |
 | Bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), with the fuse-address window in every run, the BIST sweep across a held frame start and a frame start at each of the first six edges of a BIST run in `test=bist`, and the fuse restart after test mode in `test=testmode` | sign-off bench, r16a, 92c5ac9 |
+| Bench runs at `ROUND_UNITS` 3 | 12 of 12 pass | 12 of 12 | make bench-units in CI, r17a, 9148b63 |
 | Line / branch coverage | >= 90% / 90% | 99.8% / 99.2% | sign-off coverage, r16a, 92c5ac9 |
 | Mutants caught (all / control) | >= 85% / 70% | 96.7% (29 of 30) / 90.0% (18 of 20) | sign-off mutants, r16a, 92c5ac9 |
 | Synthesized cells (ROUND_UNITS = 2) | nearest 31,000 among the units that meet 8.0 bits/cycle | 46,511 by sign-off's count (flow: 46,521; 36,091 without buffers and ties) | sign-off size, r16a, 92c5ac9 |
@@ -270,10 +271,10 @@ release 1.0 to 1.1 in the run records r11 and r12.
 - The worst key macro output load is 61.96 fF against 64.
 - Continuous integration runs near the aim of about 20 min, and its
   length follows global placement's run time: `.ci/run` on a clean
-  clone with an empty environment passed in 17 min 26 s at 5723927 with
-  no other run on the machine (global placement 856 s, run record r16),
-  but in 23 min 20 s at 017b55a on an idle machine (global placement
-  1,142 s, run record r15).
+  clone with an empty environment passed in 15 min 55 s at 9148b63,
+  with `make bench-units`, and no other run on the machine (global
+  placement 780 s, run record r17), but in 23 min 20 s at 017b55a on an
+  idle machine (global placement 1,142 s, run record r15).
 - Sizing for power at global route lost the 0.1 ns setup margin in a
   trial and is not in the flow.
 
@@ -299,10 +300,16 @@ section 11).
   seen only by a bench that looks inside the block, which the sign-off
   bench rules exclude. Release 1.2's run (r13b) caught 30 of 30 and 18
   of 20.
-- The BIST sweep across a held frame start and the six-edge trial of a
-  frame start at a BIST run's start run at `ROUND_UNITS` 2 only in the
-  sign-off bench, because the bench cannot override the parameter
-  (scratch runs at 1 and 3 passed, run record r16, section 1). The sweep
+- The sign-off bench runs at `ROUND_UNITS` 2 only, because it cannot
+  override the parameter. `make bench-units`, part of CI, runs the same
+  twelve runs at `ROUND_UNITS` 3 on a copy of `rtl/hrc_cipher.sv` whose
+  default is changed (run record r17). No test in CI runs the block at
+  one unit. A probe there passed 9 of 12 runs: `test=workload` fails on
+  the rate (4.267 bits a cycle against 8.0), as it must at one unit
+  (specification, section 9), and `test=regs` (the held frame start
+  sweep) and `test=rekey` (a stream not yet running 264 cycles after its
+  re-key) fail too. Whether those two come from the testbench's waits or
+  from the RTL was not analysed. The sweep across a held frame start
   holds the all-or-none rule for the held word; the other BIST runs judge
   each stream of a held word on its own. In the six-edge trial, the
   expected keystream comes from the bench's own scoreboard, and a word
@@ -343,10 +350,12 @@ Test command (what CI runs):
 
     make ci
 
-It runs the reference-model tests,
+It runs the reference-model tests, and beside the flow through detailed
+placement with the floorplan and scan check and `signoff run --early` on
+the placed database, both
 `signoff run signoff/hrc_cipher.toml --only lock,design,bench,coverage,mutants`
-beside the flow through detailed placement with the floorplan and scan
-check and `signoff run --early` on the placed database (`.ci/run`).
+and `make bench-units`, the testbench's twelve runs at `ROUND_UNITS` 3
+(`.ci/run`).
 
 Flow targets: `make synth`, `make place` (to detailed placement),
 `make cts`, `make grt`, `make drt`, `make repair` (repair on the routed
@@ -360,9 +369,10 @@ consume them; *Ochre-HRC cipher block: integration*, section 10), and
 specification's routing rule).
 
 `make signoff` builds the block, runs `signoff run
-signoff/hrc_cipher.toml` and every own script on the final database,
-and fails if any fails. The revision-1 ECO targets of `flow/eco.mk` are
-not included by the Makefile; they run at tag `v1.3`.
+signoff/hrc_cipher.toml`, every own script on the final database and
+`make bench-units`, and fails if any fails. The revision-1 ECO targets
+of `flow/eco.mk` are not included by the Makefile; they run at tag
+`v1.3`.
 
 ## Tools
 
