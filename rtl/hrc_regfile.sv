@@ -40,7 +40,7 @@ module hrc_regfile #(
 
   localparam logic [31:0] ID_VALUE          = 32'h4852_4300 + ROUND_UNITS;
   localparam logic [15:0] FRAME_LEN_DEFAULT = 16'h0400;
-  localparam logic [31:0] REVISION_VALUE    = 32'd3;
+  localparam logic [31:0] REVISION_VALUE    = 32'd4;
 
   localparam logic [2:0] ADDR_ID          = 3'd0;
   localparam logic [2:0] ADDR_FRAME_LEN   = 3'd1;
@@ -355,7 +355,9 @@ module hrc_regfile #(
           keys_valid[s] <= 1'b1;
         end
 
-        if (align_error && enable[s]) begin
+        // The flag follows the registered stream state, as the hold does,
+        // so a word in the cycle of a disable sees the states before it.
+        if (align_error && (stream_state[s] != 2'd0)) begin
           align_sticky[s] <= 1'b1;
         end else if (status_write && command_wdata[3]) begin
           align_sticky[s] <= 1'b0;

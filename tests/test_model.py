@@ -422,9 +422,9 @@ def test_revision():
     for units in (1, 2, 3):
         model = HrcModel(round_units=units)
         assert model.read(0x0000) == 0x4852_4300 + units
-        assert model.read(0x0014) == 3
+        assert model.read(0x0014) == 4
     model.core_reset()
-    assert model.read(0x0014) == 3
+    assert model.read(0x0014) == 4
 
 
 def test_new_registers_ignore_writes():
@@ -433,7 +433,7 @@ def test_new_registers_ignore_writes():
     send_frame(model, LENGTH)
 
     assert model.write(0x0014, 0xFFFF_FFFF)
-    assert model.read(0x0014) == 3
+    assert model.read(0x0014) == 4
     for s in range(3):
         assert model.write(base(s) + 0x2C, 0xFFFF_FFFF)
         assert model.write(base(s) + 0x30, 0xFFFF_FFFF)
