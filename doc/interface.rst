@@ -8,7 +8,7 @@ upstream link, streams 1 and 2 to the downstream links ``dn0`` and ``dn1``.
 Each stream is AES-128 in counter mode under its own session key, IV,
 stream counter and frame numbers. This document gives everything that is
 seen at the ports and registers, and is the reference for the testbench
-and the reference model. It describes revision 3 (release 1.5). Section
+and the reference model. It describes revision 4 (release 1.6). Section
 5.4 lists the registers that revision 0 (release 1.2) lacks.
 
 1. Ports
@@ -272,7 +272,7 @@ Address    Name              Access Reset        Bits
 0x0008     ``FUSE_STATUS``   RO     0            [0] constant loaded
 0x000C     ``BIST_STATUS``   RO     0            [0] done, [1] fail, [25:16] fail flag of each macro
 0x0010     ``GSTATUS``       RW1C   0            [0] alignment error, [1] refused global write
-0x0014     ``REVISION``      RO     3            [31:0] revision of the block, 3
+0x0014     ``REVISION``      RO     4            [31:0] revision of the block, 4
 ========== ================= ====== ============ ====================================================
 
 The fail flags of ``BIST_STATUS`` are assigned to the macros as follows:
@@ -372,11 +372,11 @@ registers and to ``REVISION`` are ignored without a flag.
 
 ``REVISION`` tells the revisions of the block apart, because ``ID`` is
 the same for all of them. Release 1.2 is revision 0, release 1.3 is
-revision 1, release 1.4 is revision 2 and release 1.5 is revision 3.
-Revisions 2 and 3 have the registers of revision 1. The registers added
-in revision 1 are listed below. In revision 0 their addresses are
-unmapped, so ``REVISION`` reads 0 there and the next frame number cannot
-be read.
+revision 1, release 1.4 is revision 2, release 1.5 is revision 3 and
+release 1.6 is revision 4. Revisions 2 to 4 have the registers of
+revision 1. The registers added in revision 1 are listed below. In
+revision 0 their addresses are unmapped, so ``REVISION`` reads 0 there
+and the next frame number cannot be read.
 
 ================= ========= ==========================================
 Register          Address   Revision 0
@@ -386,7 +386,7 @@ Register          Address   Revision 0
 ``NEXT_FRAME_HI`` 0x30      unmapped, reads 0
 ================= ========= ==========================================
 
-Every other register and port is the same in every revision. Revision 3
+Every other register and port is the same in every revision. Revision 4
 keeps every rule of this document. The earlier revisions break the rules
 below.
 
@@ -404,6 +404,9 @@ Section 10, step 2, with 7.1   2          a frame start accepted at the third ri
                                           of ``clk`` after ``bist_en`` rises leaves with
                                           only the running streams applied, so a waiting
                                           stream does not start on it
+Section 9, register disable    0 to 3     an early frame start that meets the disable of
+during traffic, with 7.3                  the only running stream can be held for that
+                                          stream while its ``STATUS[3]`` stays clear
 ============================== ========== ==================================================
 
 5.5 Refused writes

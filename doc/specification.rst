@@ -642,7 +642,8 @@ Revision     Release   Content
 0            1.2       the block of sections 1 to 9
 1            1.3       next frame numbers and ``REVISION``
 2            1.4       revision 1 with three rules of the interface kept
-3            1.5       revision 1 with every rule of the interface kept
+3            1.5       revision 1 with five rules of the interface kept
+4            1.6       revision 1 with every rule of the interface kept
 ============ ========= ==============================================
 
 11.1 Revision 1
@@ -661,14 +662,16 @@ The registers read the counter logic's existing next-frame register, so
 no flop, port, clock, mode, macro or scan chain is added. Only the next
 state of the core's read-data register changes.
 
-11.2 Revisions 2 and 3
-----------------------
+11.2 Revisions 2 to 4
+---------------------
 
-Revisions 2 and 3 keep the registers of revision 1, and ``REVISION``
-reads the revision number. Revision 3 differs from revision 1 in the
-three details of the RTL below. Revision 2 has the core reset of the
-third and breaks two rules in the other two, listed in section 5.4 of
-the interface document.
+Revisions 2 to 4 keep the registers of revision 1, and ``REVISION``
+reads the revision number. Revision 4 differs from revision 1 in the
+three details of the RTL below. Revision 3 sets ``STATUS[3]`` from the
+stream's enable rather than its registered state, and revision 2 has
+the core reset of the third detail and breaks two rules in the other
+two. Section 5.4 of the interface document lists the rules that each
+revision breaks.
 
 * The fuse loader changes ``fuse_addr`` only when it starts a word, after
   it has sampled ``fuse_ack`` low (interface, section 4, rule 1). The
@@ -676,16 +679,19 @@ the interface document.
   flop records the capture, and test mode clears it while the constant
   is not loaded, so the loader reads the constant again from word 0
   whichever of ``test_mode`` and ``fuse_ack`` falls first.
-* A word takes the stream states of one moment. Stream starts and the
-  set of streams that a held frame start waits for follow the registered
-  stream states, so a word that advances in the cycle in which a BIST run
-  or a write disables streams takes the states from before the disable:
-  the running streams and the waiting streams with block 0 ready are
-  applied (interface, sections 7.1, 7.4 and 10). A held frame start
-  leaves in that cycle only if block 0 of every stream it waits for is
-  ready. Otherwise it waits for the streams that are still enabled, so
-  after a BIST entry it leaves with no stream applied (interface,
-  sections 7.3 and 9).
+* A word takes the stream states of one moment. Stream starts, the set
+  of streams that a held frame start waits for and the ``STATUS[3]``
+  flags that an alignment error sets follow the registered stream
+  states, so a word that advances in the cycle in which a BIST run or a
+  write disables streams takes the states from before the disable: the
+  running streams and the waiting streams with block 0 ready are applied
+  (interface, sections 7.1, 7.4 and 10). An early frame start that
+  causes an error in that cycle sets ``STATUS[3]`` of every stream that
+  was enabled before the disable, and is held if one of them was running
+  (interface, section 7.3). A held frame start leaves in that cycle only
+  if block 0 of every stream it waits for is ready. Otherwise it waits
+  for the streams that are still enabled, so after a BIST entry it
+  leaves with no stream applied (interface, sections 7.3 and 9).
 * The round registers of the engine (128 flops per round unit) and the
   core's copies of the register command (49 flops) take the core reset,
   so the read-data register is the only ``clk`` register without one
