@@ -14,8 +14,8 @@ core clock ``clk`` runs at 140 MHz, and the register port has its own
 clock ``reg_clk`` at 50 MHz, asynchronous to ``clk``. The block has three
 modes: functional (``func``), scan shift (``shift``, both clocks at
 20 MHz) and memory BIST (``bist``, at the core clock). It is one flat
-level of 46,521 cells after synthesis (48,271 placed in the final
-database of run r16a, release 1.5) and ten SRAM macros, on a rectangular
+level of 46,621 cells after synthesis (49,182 placed in the final
+database of run r18a, release 1.6) and ten SRAM macros, on a rectangular
 outline of 2,455.20 x 1,534.68 um (1.6:1, 3.768 mm\ :sup:`2`) with a keep-out for
 the fuse bank at the north-east corner. It has one supply, VDD at 1.2 V
 and VSS. Signals use Metal1 to Metal5, and the grid TopMetal1 and
@@ -89,36 +89,39 @@ arrival. The ten macro clock pins are clocked ahead of the registers
 on purpose (*Ochre-HRC cipher block: specification*, section 7.2) and are
 not counted in the mean.
 
-The insertion delays of run r16a, revision 3 (release 1.5), are listed
+The insertion delays of run r18a, revision 4 (release 1.6), are listed
 below, from the final database, extracted with the kit's rules. The slow
 corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and the
 fast corner 1.32 V and -40 C (-55 C for the macros). The minimum and
 maximum come from the flow, which reports the slow and fast corners, and
-the typical mean comes from the sign-off run. ``up_ready`` is clocked
-about 0.49 ns after the mean at the slow corner on purpose (its input
-path from ``dn0_ready`` and ``dn1_ready``, *Run r12: release 1.1
-build*, section 2, and *Run r16: revision 3 from the RTL*, section 3),
-and it is the maximum below. It is the one port register that the chip
-sees late, within the 0.5 ns that the port budgets allow.
+the means come from the sign-off run. ``up_ready`` is clocked 0.32 ns
+after the mean at the slow corner on purpose (its input path from
+``dn0_ready`` and ``dn1_ready``, *Run r12: release 1.1 build*, section
+2, and *Run r16: revision 3 from the RTL*, section 3). It is the one
+port register that the chip sees late, within the 0.5 ns that the port
+budgets allow. The maximum below is a BIST address register of a key
+bank, which no port sees (*Run r18: revision 4 from the RTL*, section
+2).
 
 =========== ======== ========= =========== ========== ========== ======
 Clock       Corner   Registers Mean (ns)   Min (ns)   Max (ns)   Run
 =========== ======== ========= =========== ========== ========== ======
-``clk``     slow     4,914     2.136       2.010      2.625      r16a
-``clk``     typical  4,914     1.322       not        not        r16a
+``clk``     slow     4,914     2.149       2.010      3.018      r18a
+``clk``     typical  4,914     1.329       not        not        r18a
                                            reported   reported
-``clk``     fast     4,914     0.862       0.800      1.047      r16a
-``reg_clk`` slow     88        0.503       0.492      0.513      r16a
-``reg_clk`` typical  88        0.312       not        not        r16a
+``clk``     fast     4,914     0.867       0.790      1.126      r18a
+``reg_clk`` slow     88        0.514       0.511      0.519      r18a
+``reg_clk`` typical  88        0.318       not        not        r18a
                                            reported   reported
-``reg_clk`` fast     88        0.205       0.201      0.209      r16a
+``reg_clk`` fast     88        0.208       0.206      0.210      r18a
 =========== ======== ========= =========== ========== ========== ======
 
 The mean of ``clk`` at the slow corner was 2.411 ns in release 1.0 (run
 r10c) and 2.582 ns in release 1.1 (run r12c), whose register tree waited
 1.3 ns in twelve delay buffers for the gated trees. It was 2.103 ns in
-release 1.3 (run r14d) and 2.140 ns in release 1.4 (run r15a). The tree
-of release 1.2 and later is built in parts and balanced at its gates and register subtrees (*Run r13: release
+release 1.3 (run r14d), 2.140 ns in release 1.4 (run r15a) and 2.136 ns
+in release 1.5 (run r16a). The tree of release 1.2 and later is built
+in parts and balanced at its gates and register subtrees (*Run r13: release
 1.2, area and clock-tree work*, section 2.3). A register's clock passes
 the trunk from the clock pin to the core's centre (0.57 ns at the slow
 corner in run r13b), then the main tree or a feed with its band root or
@@ -228,7 +231,7 @@ write-only. The front end clears its write data to 0 after every
 completed write, so the holding register keeps a key word only from a
 write that ``reg_rst_n`` caught. The macros keep their round keys and
 keystream, but every macro is idle while ``test_mode`` is 1, so their
-contents never reach a scan flop. The final netlist of run r16a was
+contents never reach a scan flop. The final netlist of run r18a was
 simulated through this sequence in two cases, after traffic with stream
 0 running and during a ``KEY0`` write. In both cases each of the 5,002
 flops shifted out at its reset value except the 81 flops of those two
@@ -238,12 +241,12 @@ the holding register.
 5.3 Scan chains
 ---------------
 
-Every flop is a scan flop. The chains of run r16a (release 1.5) are
+Every flop is a scan flop. The chains of run r18a (release 1.6) are
 listed below. They are stitched by placement, so their order is that of
 the final run and their lengths follow its netlist.
 
 ======== =========== =============== ================ ===================
-Chain    Clock       Input           Output           Flops (run r16a)
+Chain    Clock       Input           Output           Flops (run r18a)
 ======== =========== =============== ================ ===================
 0        ``reg_clk`` ``scan_in[0]``  ``scan_out[0]``  88
 1 to 7   ``clk``     ``scan_in[n]``  ``scan_out[n]``  702 each
@@ -363,11 +366,11 @@ edge through the pin, 2 um wider than the pin on each side, holds
 TopMetal2 of the other rail.
 
 The pins, the gaps and the feed points below were written by the
-power-grid stage of the present flow and are those of run r16a
-(release 1.5), whose static drop at the bounding load is 1.453% on VDD
-and 1.112% on VSS (limit 1.6%). The feed point is where a tap joins its
-strap, and the stage writes it to its report of source points for the IR
-analysis.
+power-grid stage of the present flow and are those of run r18a (release
+1.6), the same as in release 1.5, and the static drop at the bounding
+load is 1.453% on VDD and 1.121% on VSS (limit 1.6%). The feed point is
+where a tap joins its strap, and the stage writes it to its report of
+source points for the IR analysis.
 
 ======= ====== ===================== ===================== ===================== ======================
 Rail    Edge   Pin x (um)            Pin y (um)            VDD strap gap x (um)  Feed point x, y (um)
@@ -391,22 +394,22 @@ floorplan check.
 
 The peak load is 1.25 times the higher of the full-rate workload and a
 concurrent BIST of all ten macros, and the BIST sets it. The peak load
-and the grid's results at that load in run r16a are listed below. The
+and the grid's results at that load in run r18a are listed below. The
 flow does not report the current of each tap.
 
 =================================== ======================================== ======
 Figure                              Value                                    Run
 =================================== ======================================== ======
-Peak load, typical corner, estimate 168.4 mW, 140.4 mA a rail                r16a
-Static IR drop at peak load         19.48 mV VDD, 15.09 mV VSS               r16a
-Current density at peak load        0.58 of 70% of the LEF limit (TopVia2)   r16a
+Peak load, typical corner, estimate 168.6 mW, 140.5 mA a rail                r18a
+Static IR drop at peak load         19.43 mV VDD, 15.20 mV VSS               r18a
+Current density at peak load        0.58 of 70% of the LEF limit (TopVia2)   r18a
 =================================== ======================================== ======
 
 The limit of 2% of the supply (24 mV) on each rail is the block's own
 share of the IR budget, measured from the taps. The drop of the chip grid
 from its supply to the taps adds to it, so the chip must budget its own
-grid for the sum, and the 4.52 mV (VDD) and 8.91 mV (VSS) left below
-the limit in run r16a stay with the block.
+grid for the sum, and the 4.57 mV (VDD) and 8.80 mV (VSS) left below
+the limit in run r18a stay with the block.
 
 8. Keep-out
 ===========
@@ -438,9 +441,9 @@ the 2.6 ns budgets of section 6.
 9. Sign-off figures
 ===================
 
-Release 1.5 is revision 3, built by the project's flow from the RTL and
+Release 1.6 is revision 4, built by the project's flow from the RTL and
 signed off by the configuration ``hrc_cipher`` (section 11). The sign-off
-figures of run r16a are listed below, with the worst of the three modes
+figures of run r18a are listed below, with the worst of the three modes
 at each corner. The record run and the release run on that build read
 SIGNOFF PASS (29 and 30 checks, the lock compared), and so did ``make
 signoff`` at the record's commit, in which the floorplan check, the
@@ -451,40 +454,40 @@ input-slew check also passed on the same final database.
 ================================== =========== ================================ ======
 Figure                             Limit       Value                            Run
 ================================== =========== ================================ ======
-Setup slack, slow corner           >= 0        +0.151 ns                        r16a
-Setup slack, typical corner        >= 0        +1.323 ns                        r16a
-Setup slack, fast corner           >= 0        +1.973 ns                        r16a
-Hold slack, slow corner            >= 0        +0.167 ns                        r16a
-Hold slack, typical corner         >= 0        +0.079 ns                        r16a
-Hold slack, fast corner            >= 0        +0.041 ns                        r16a
-Port skew                          <= 0.5 ns   0.489 ns (``up_ready``, slow)    r16a
-Clock skew, ``clk``, slow corner   none        0.615 ns                         r16a
-Clock-pin slew, typical corner     <= 150 ps   97.3 ps                          r16a
-Slew, capacitance and fanout       Liberty     0 pins over                      r16a
-Worst SRAM input slew, slow        0.5952 ns   0.5459 ns (8.3% under)           r16a
-Power, bounding load               none        145.2 mW                         r16a
-Static IR drop, bounding load      <= 1.6%     1.453% VDD, 1.112% VSS           r16a
-Static IR drop, peak load          <= 24 mV    19.48 mV VDD, 15.09 mV VSS       r16a
-Antenna                            clean       0 nets over                      r16a
-DRC                                clean       clean                            r16a
-LVS                                clean       clean                            r16a
+Setup slack, slow corner           >= 0        +0.114 ns                        r18a
+Setup slack, typical corner        >= 0        +1.370 ns                        r18a
+Setup slack, fast corner           >= 0        +2.070 ns                        r18a
+Hold slack, slow corner            >= 0        +0.074 ns                        r18a
+Hold slack, typical corner         >= 0        +0.045 ns                        r18a
+Hold slack, fast corner            >= 0        +0.037 ns                        r18a
+Port skew                          <= 0.5 ns   0.320 ns (``up_ready``, slow)    r18a
+Clock skew, ``clk``, slow corner   none        1.008 ns                         r18a
+Clock-pin slew, typical corner     <= 150 ps   98.1 ps                          r18a
+Slew, capacitance and fanout       Liberty     0 pins over                      r18a
+Worst SRAM input slew, slow        0.5952 ns   0.5363 ns (9.9% under)           r18a
+Power, bounding load               none        145.1 mW                         r18a
+Static IR drop, bounding load      <= 1.6%     1.453% VDD, 1.121% VSS           r18a
+Static IR drop, peak load          <= 24 mV    19.43 mV VDD, 15.20 mV VSS       r18a
+Antenna                            clean       0 nets over                      r18a
+DRC                                clean       clean                            r18a
+LVS                                clean       clean                            r18a
 ================================== =========== ================================ ======
 
-The standard cells and the area of the final database of run r16a are
-summarized below. Release 1.4 (run r15a) had 48,526 cells on 734,930
-um2, release 1.2 (run r13b) 48,124 cells on 729,108 um2, and release
+The standard cells and the area of the final database of run r18a are
+summarized below. Release 1.5 (run r16a) had 48,271 cells on 732,021
+um2, release 1.4 (run r15a) 48,526 cells on 734,930 um2, release 1.2 (run r13b) 48,124 cells on 729,108 um2, and release
 1.1 (run r12c) 796,589 um2.
 
 ==================================================== ============
 Figure                                               Value
 ==================================================== ============
-Standard cells                                       48,271
-Placement and repair buffers among them              7,925
-Hold buffers among them                              63
-Standard-cell area                                   732,021 um2
+Standard cells                                       49,182
+Placement and repair buffers among them              8,571
+Hold buffers among them                              173
+Standard-cell area                                   740,028 um2
 Macro area                                           761,040 um2
-Utilization, cells and macros, core less keep-out    0.484
-Utilization after repair, floorplan check (<= 0.49)  0.481
+Utilization, cells and macros, core less keep-out    0.487
+Utilization after repair, floorplan check (<= 0.49)  0.483
 ==================================================== ============
 
 Release 1.1 (run r12c, commit be968ad) passed the sign-off command but
@@ -498,11 +501,11 @@ typical, and 13 slew and 1 capacitance pins were over at the slow corner.
 
 ``make handoff`` writes the views below into ``$(FLOW)/handoff/`` from the final
 database of a flow directory, and then reads each one back with the tool that
-consumes it. The views of release 1.5 are those of run r16a. The target fails
+consumes it. The views of release 1.6 are those of run r18a. The target fails
 on any error, and on any warning other than ORD-2011 (a LEF master without a
 Liberty cell), which is expected because the netlist read-back loads the LEF
-views only. On run r16a every view read back without fault, and the models'
-mean clock-to-output was 2.309 ns slow, 1.438 ns typical and 0.947 ns fast.
+views only. On run r18a every view read back without fault, and the models'
+mean clock-to-output was 2.302 ns slow, 1.433 ns typical and 0.946 ns fast.
 
 .. list-table:: Hand-off views and their read-back
    :header-rows: 1
@@ -564,29 +567,31 @@ mean clock-to-output was 2.309 ns slow, 1.438 ns typical and 0.947 ns fast.
 The timing models are written for the functional mode. A BIST model is written
 as ``hrc_cipher_bist_CORNER.lib`` only where its arcs differ from the functional
 model at that corner, which was not the case for runs r05, r07, r10c,
-r13b, r15a and r16a (375 arcs on 246 pins at every corner, equal in both
+r13b, r15a, r16a and r18a (375 arcs on 246 pins at every corner, equal in both
 modes). The cells are
 timed by the standard-cell Liberty of OpenROAD-flow-scripts' ihp-sg13g2
 platform, which the sign-off command reads, and the SRAM macros by the kit's
 Liberty, at -55 C at the fast corner while the cells are at -40 C.
 
-11. Revision 3
+11. Revision 4
 ==============
 
-Release 1.5 is revision 3 of the block, built by the project's flow from
-the RTL of revision 3 in run r16a and signed off by the configuration
+Release 1.6 is revision 4 of the block, built by the project's flow from
+the RTL of revision 4 in run r18a and signed off by the configuration
 ``hrc_cipher``. It keeps the read-only registers of revision 1:
 ``NEXT_FRAME_LO`` and ``NEXT_FRAME_HI`` of each stream (offsets 0x2C and
 0x30) read the number of the next frame the stream will begin, and
-``REVISION`` (0x0014) reads 3, where release 1.4 reads 2, release 1.3
-reads 1 and release 1.2 reads 0 (*Ochre-HRC cipher block: interface*,
-sections 5.3 and 5.4). ``ID`` is unchanged. Software reads
-``NEXT_FRAME_HI``, ``NEXT_FRAME_LO`` and ``NEXT_FRAME_HI`` again, and
-repeats the three reads if the two values of ``NEXT_FRAME_HI`` differ.
+``REVISION`` (0x0014) reads 4, where release 1.5 reads 3, release 1.4
+reads 2, release 1.3 reads 1 and release 1.2 reads 0 (*Ochre-HRC cipher
+block: interface*, sections 5.3 and 5.4). ``ID`` is unchanged. Software
+reads ``NEXT_FRAME_HI``, ``NEXT_FRAME_LO`` and ``NEXT_FRAME_HI`` again,
+and repeats the three reads if the two values of ``NEXT_FRAME_HI``
+differ.
 
-Revision 3 keeps every rule of the interface. Against release 1.4 its
-behaviour differs in two cases, and the core reset is that of release
-1.4 (*Ochre-HRC cipher block: specification*, section 11.2):
+Revision 4 keeps every rule of the interface. Its fuse loader and core
+reset are those of release 1.5, and against release 1.4 it differs in
+the cases below (*Ochre-HRC cipher block: specification*, section 11.2).
+Only the last differs from release 1.5.
 
 * The fuse loader holds ``fuse_addr`` after a capture until it samples
   ``fuse_ack`` low, and changes it only when it starts the next word
@@ -603,29 +608,36 @@ behaviour differs in two cases, and the core reset is that of release
   it waits for is ready. Otherwise it waits for the streams that are
   still enabled, so after a BIST entry it leaves with no stream applied
   (interface, sections 7.3 and 9).
+* An alignment error sets ``STATUS[3]`` of the streams whose registered
+  state is not disabled, the states that decide the hold of the frame
+  start. An early frame start that meets the disable of the only running
+  stream is either held with that stream's ``STATUS[3]`` set, or passed
+  with latency 4 and the flag clear. Release 1.5 could hold the word and
+  leave the flag clear (interface, sections 5.4 and 7.3).
 
 For chip integration the change is as follows.
 
 ==================================== ==============================================
-Item                                 Revision 3 against revision 2 (release 1.4)
+Item                                 Revision 4 against revision 3 (release 1.5)
 ==================================== ==============================================
 Ports, pin shapes and pin order      unchanged
-Pin positions                        unchanged (251 of 251 as in release 1.4)
+Pin positions                        unchanged (251 of 251 as in release 1.5)
 Outline, keep-out, supply taps       unchanged
 Clocks, modes and constraints        unchanged; the SDC views are written again
                                      from the new database
-Fuse bus                             after test mode the loader starts again at
-                                     word 0
+Fuse bus                             unchanged
 Resets                               unchanged
+Status flags                         ``STATUS[3]`` follows the registered stream
+                                     state (above)
 Scan chains and test procedure       5,002 flops on chains of 88 and 702 as in
-                                     release 1.4 (section 5.3); procedure unchanged
-Clock insertion                      new tree; ``clk`` mean 2.136 ns at the slow
-                                     corner against 2.140 ns in run r15a; ``up_ready``
-                                     is clocked later (section 3)
-Cells                                new database from the RTL, 48,271 placed
-Layout, netlist, parasitics          new views from run r16a
-Timing models                        new views, mean clock-to-output 2.309 ns
-                                     slow against 2.287 ns in run r15a
-Power and IR drop                    145.2 mW at the bounding load against 145.3 mW
-                                     in run r15a (sections 7 and 9)
+                                     release 1.5 (section 5.3); procedure unchanged
+Clock insertion                      new tree; ``clk`` mean 2.149 ns at the slow
+                                     corner against 2.136 ns in run r16a; ``up_ready``
+                                     0.320 ns after the mean (section 3)
+Cells                                new database from the RTL, 49,182 placed
+Layout, netlist, parasitics          new views from run r18a
+Timing models                        new views, mean clock-to-output 2.302 ns
+                                     slow against 2.309 ns in run r16a
+Power and IR drop                    145.1 mW at the bounding load against 145.2 mW
+                                     in run r16a (sections 7 and 9)
 ==================================== ==============================================

@@ -72,6 +72,7 @@ r15d  9710edb      GDS           2            +0.123    0.000     +0.045      0 
 r16a  f3bd713      GDS           2            -0.023    -0.023    +0.041      0          0         731,994
 r16a  7019202      GDS           2            +0.151    0.000     +0.041      0          0         732,021
 r16a  92c5ac9      GDS, release  2            +0.151    0.000     +0.041      0          0         732,021
+r18a  37dabc7      GDS, release  2            +0.114    0.000     +0.037      0          0         740,028
 ===== ============ ============= ============ ========= ========= =========== ========== ========= ==============
 
 An asterisk marks a run whose scripts differ from the named commit (the
@@ -107,9 +108,10 @@ Records:
 - r16: *Run r16: revision 3 from the RTL*
 - r17: *Run r17: testbench at three round units* (testbench runs only,
   no layout, so no row in the table)
+- r18: *Run r18: revision 4 from the RTL*
 
-The file ``signoff.csv`` holds the main figures of run r16a, the release
-1.5 build, for ``hrc_cipher`` and those of run r14d for
+The file ``signoff.csv`` holds the main figures of run r18a, the release
+1.6 build, for ``hrc_cipher`` and those of run r14d for
 ``hrc_cipher_eco``, as the sign-off command writes them (``signoff run
 ... --record``), against which its record check compares later runs.
 
@@ -157,3 +159,8 @@ record run was stopped when sign-off found an open on a new clock net.
 At 92c5ac9 ``make final`` rebuilt the last stage and the GDS, equal to a
 trial of the same stage on r16a's repair database in a trial folder.
 That row gives sign-off's setup and hold and is the release 1.5 build.
+
+Run r18a is described in run record r18. It is ``make final`` on a
+clean checkout of 37dabc7, revision 4's RTL, with the flow of release
+1.5. Its row gives sign-off's setup and hold, and it is the release 1.6
+build.

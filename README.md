@@ -6,88 +6,119 @@ re-encrypts every word for two downstream links, each stream under its own
 session key in AES-128 counter mode. One engine of two pipelined round units
 serves the three streams round-robin; round keys sit in four 64x64 SRAM macros
 and keystream in three FIFOs of two 256x64 macros each. The block is one flat
-level of about 46,000 cells after synthesis (36,091 without buffers and ties,
-48,271 placed) and ten macros, with full scan, clock gating, memory BIST on
+level of about 46,000 cells after synthesis (36,196 without buffers and ties,
+49,182 placed) and ten macros, with full scan, clock gating, memory BIST on
 every macro and a four-phase register port on its own clock.
 
-![Routed layout, revision 3](runs/r16a_routed.png)
+![Routed layout, revision 4](runs/r18a_routed.png)
 
-The picture shows the routed layout of run r16a, revision 3 (release
-1.5): macro columns west and east, the fuse-bank keep-out at the
+The picture shows the routed layout of run r18a, revision 4 (release
+1.6): macro columns west and east, the fuse-bank keep-out at the
 north-east corner, the engine in the middle.
 
-**Status: signed off, release 1.5 (revision 3).** Revision 3 keeps the
+**Status: signed off, release 1.6 (revision 4).** Revision 4 keeps the
 registers of revision 1 (`NEXT_FRAME_LO`, `NEXT_FRAME_HI`, `REVISION`)
 and every rule of the interface (specification, section 11.2). Against
-release 1.4 it mends two rules that revision 2 broke: a frame start
-accepted just before a BIST run disables the streams starts the waiting
-streams whose block 0 is ready, and after test mode the fuse loader
-reads the constant again from word 0 whichever of `test_mode` and
-`fuse_ack` falls first. `REVISION` reads 3. The block is built by the
-flow from the RTL (run record r16). Release 1.5 carries the design,
-flow and constraints of commit 92c5ac9 and the record of its build, run
-r16a (commit 66a6e27). `signoff run --record` and `signoff run
---release` on that build, from the repository with the lock compared,
-read SIGNOFF PASS, and `make signoff` at the record's commit, which
-reused the build's stages, read SIGNOFF PASS with every own script
-passing (run record r16, section 4). Revision 1's ECO scripts and
-patches stay in the tree outside the build and CI and run at tag `v1.3`
-(commit 05d8f9c).
+release 1.5 it mends one rule that revision 3 broke: an alignment error
+sets `STATUS[3]` from the registered stream states, as the hold of the
+frame start and the recovering set do, so an early frame start in the
+cycle of a stream's disable takes the states of one moment. `REVISION`
+reads 4. The block is built by the flow from the RTL (run record r18).
+Release 1.6 carries the design, flow and constraints of commit 37dabc7,
+the testbench of commit 3666424 and the record of its build, run r18a
+(commit 0eaaf40). `signoff run --record` and `signoff run --release` on
+that build, from the repository with the lock compared, read SIGNOFF
+PASS, and `make signoff` at the record's commit, which reused the
+build's stages, read SIGNOFF PASS with every own script passing (run
+record r18, section 3).
+Revision 1's ECO scripts and patches stay in the tree outside the build
+and CI and run at tag `v1.3` (commit 05d8f9c). The flow of release 1.6
+is that of release 1.5; its last stage's late-clock and clearance steps
+found nothing to do on this layout and stay in the flow.
 
 ## Targets and measured results
 
-Run r16a is `make final signoff` on a clean checkout of commit f3bd713,
-moved to commit 92c5ac9, where `make final` rebuilt the routed repair,
-the last stage and the GDS (run record r16, section 3). Figures come from `signoff run --record` on that build
-and from the project's own scripts on its final database.
+Run r18a is `make final` on a clean checkout of commit 37dabc7 (run
+record r18). Figures come from `signoff run --record` on that build at
+commit 3666424, whose changes after 37dabc7 are the testbench and
+documents, and from the project's own scripts on its final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate (workload, steady window) | >= 8.0 bits/cycle | 8.533 | sign-off bench, r16a, 92c5ac9 |
-| Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, r16a, 92c5ac9 |
-| Bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), with the fuse-address window in every run, the BIST sweep across a held frame start and a frame start at each of the first six edges of a BIST run in `test=bist`, and the fuse restart after test mode in `test=testmode` | sign-off bench, r16a, 92c5ac9 |
-| Bench runs at `ROUND_UNITS` 3 | 12 of 12 pass | 12 of 12 | make bench-units in CI, r17a, 9148b63 |
-| Line / branch coverage | >= 90% / 90% | 99.8% / 99.2% | sign-off coverage, r16a, 92c5ac9 |
-| Mutants caught (all / control) | >= 85% / 70% | 96.7% (29 of 30) / 90.0% (18 of 20) | sign-off mutants, r16a, 92c5ac9 |
-| Synthesized cells (ROUND_UNITS = 2) | nearest 31,000 among the units that meet 8.0 bits/cycle | 46,511 by sign-off's count (flow: 46,521; 36,091 without buffers and ties) | sign-off size, r16a, 92c5ac9 |
-| Outline | 1.6:1, frozen at RTL freeze from 46% starting utilization | 2455.20 x 1534.68 um (1.600:1), the frozen outline; die-area goal met | make check-floorplan, sign-off goals, r16a, 92c5ac9 |
-| Utilization after repair, final database | <= 0.49 | 0.481 (cells 732,021 um2) | make check-floorplan, r16a, 92c5ac9 |
-| Keep-out, north-east | about 15% | 15.0% | make check-floorplan, r16a, 92c5ac9 |
-| Scan chains | 8, balanced within 5% | 8, 702 flops on each `clk` chain (0.0%), chain 0 of 88 `reg_clk` flops | make check-floorplan, r16a, 92c5ac9 |
-| Engine clearance beside the columns | no engine cell within 100 um | 0 of 469 at each column | make check-floorplan, r16a, 92c5ac9 |
-| Equivalence, final netlist to synthesized netlist / to RTL | proved | 6 of 6 items each | sign-off equiv, rtl, r16a, 92c5ac9 |
-| Gate-level simulation | 12 runs on both netlists | 24 of 24 pass | sign-off gatesim, r16a, 92c5ac9 |
-| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r16a, 92c5ac9 |
-| Setup, slow corner, routed | >= 0 (release target +0.1 ns, goal) | +0.151 ns (round-unit state register) | sign-off slack, goals, r16a, 92c5ac9 |
-| Setup, typical and fast corners | >= 0 | +1.323 ns, +1.973 ns | sign-off slack, r16a, 92c5ac9 |
-| Hold, every corner and mode | >= 0 (goal) | +0.041 ns (fast, a key macro's BIST address) | sign-off slack, goals, r16a, 92c5ac9 |
-| Recovery and removal of the resets | >= 0 | recovery +2.574 ns (core reset at a round register, slow), removal +0.248 ns (core reset at a session-key register, fast) | sign-off slack, r16a, 92c5ac9 |
-| Clock-pin slew, typical | <= 150 ps (release target 120 ps, goal) | 97.3 ps | sign-off clocks, goals, r16a, 92c5ac9 |
-| Port skew | <= 0.5 ns | 0.489 ns (`up_ready`, clocked late on purpose; 0.011 ns under the limit) | sign-off clocks, r16a, 92c5ac9 |
-| Clock skew and mean insertion, `clk`, slow |  | 0.615 ns (`up_ready` is the latest pin); mean 2.136 ns (integration datasheet, section 3) | flow, sign-off clocks, r16a, 92c5ac9 |
-| Slew, capacitance and fanout | within Liberty | 0 pins over at every corner and mode; closest a FIFO macro data input at 0.5459 ns against 0.5952 and a key macro output at 61.96 fF against 64 | sign-off electrical, r16a, 92c5ac9 |
-| SRAM input slew | at least 5% under the limit at every corner | 8.3% under at slow (0.5459 ns), 13.3% typical, 13.5% fast | make sram-slew, r16a, 92c5ac9 |
-| Routing markers, shorts, opens | 0 | 0 | sign-off routing, r16a, 92c5ac9 |
-| Antenna | 0 nets | 0 | sign-off antenna, r16a, 92c5ac9 |
-| DRC / LVS | clean | clean / clean (the macros are black boxes to the DRC deck) | sign-off drc, lvs, r16a, 92c5ac9 |
-| Power at the bounding load | at most release 1.1's 154.0 mW | 145.2 mW | sign-off power, r16a, 92c5ac9 |
-| Static IR drop at the bounding load (locked) | <= 1.6% | 1.453% (17.4 mV) VDD, 1.112% VSS | sign-off ir, r16a, 92c5ac9 |
-| Peak load (1.25 x BIST, estimate) |  | 168.4 mW, 140.4 mA a rail | make ir-em, r16a, 92c5ac9 |
-| Static IR drop at peak | <= 2% (24 mV) | 19.48 mV VDD (1.62%), 15.09 mV VSS | make ir-em, r16a, 92c5ac9 |
-| Current density at peak | < 70% of the LEF limit | 0.58 of it (TopVia2, per cut) | make ir-em, r16a, 92c5ac9 |
-| TM2.bR spacing / supply taps reachable on TopMetal2 | 0 / 10 of 10 | 0 / 10 of 10 | make tm2-spacing, check-floorplan, r16a, 92c5ac9 |
-| Routing rule: no gcell over capacity in the strips and bands | 0 | 0 of 13,248 | make congestion, r16a, 92c5ac9 |
-| Scan shift through all chains | every bit | 8 chains, 5,002 flops pass, macros idle | make scan-sim, r16a, 92c5ac9 |
-| Flop states after the test-entry reset | every flop at reset but the registers without reset | 0 of 5,002 differ in both cases (81 exempt flops) | make reset-sim, r16a, 92c5ac9 |
-| BIST on the final netlist | pass, fault found | pass, stuck cells found in a FIFO macro and a key macro | make bist-sim, r16a, 92c5ac9 |
-| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r16a, 92c5ac9 |
-| Hand-off views read back | every view | every view; mean clock-to-output 2.309 ns slow, 1.438 typical, 0.947 fast | make handoff, r16a, 92c5ac9 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `signoff run --record` (29 checks, lock compared), in the release run (30 checks, lock and record compared; `runs/r16a_release_excerpt.txt`) and in `make signoff` at the record's commit 66a6e27 (29 checks, every own script passing, exit 0) | sign-off, r16a, 92c5ac9 |
+| Stream rate (workload, steady window) | >= 8.0 bits/cycle | 8.533 | sign-off bench, r18a, 3666424 |
+| Latency, upstream word to both links | <= 5 cycles | 4 | sign-off bench, r18a, 3666424 |
+| Bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), with the fuse-address window in every run, the BIST sweep across a held frame start and a frame start at each of the first six edges of a BIST run in `test=bist`, the fuse restart after test mode in `test=testmode`, and an early frame start swept across a register disable and a BIST entry of each stream in `test=align` | sign-off bench, r18a, 3666424 |
+| Bench runs at `ROUND_UNITS` 3 | 12 of 12 pass | 12 of 12 | make bench-units, r18a, 3666424 |
+| Line / branch coverage | >= 90% / 90% | 99.8% / 99.2% | sign-off coverage, r18a, 3666424 |
+| Mutants caught (all / control) | >= 85% / 70% | 100% (30 of 30) / 90.0% (18 of 20) | sign-off mutants, r18a, 3666424 |
+| Synthesized cells (ROUND_UNITS = 2) | nearest 31,000 among the units that meet 8.0 bits/cycle | 46,611 by sign-off's count (flow: 46,621; 36,196 without buffers and ties) | sign-off size, r18a, 37dabc7 |
+| Outline | 1.6:1, frozen at RTL freeze from 46% starting utilization | 2455.20 x 1534.68 um (1.600:1), the frozen outline; die-area goal met | make check-floorplan, sign-off goals, r18a, 37dabc7 |
+| Utilization after repair, final database | <= 0.49 | 0.483 (cells 740,028 um2) | make check-floorplan, r18a, 37dabc7 |
+| Keep-out, north-east | about 15% | 15.0% | make check-floorplan, r18a, 37dabc7 |
+| Scan chains | 8, balanced within 5% | 8, 702 flops on each `clk` chain (0.0%), chain 0 of 88 `reg_clk` flops | make check-floorplan, r18a, 37dabc7 |
+| Engine clearance beside the columns | no engine cell within 100 um | 0 of 466 at each column | make check-floorplan, r18a, 37dabc7 |
+| Equivalence, final netlist to synthesized netlist / to RTL | proved | 6 of 6 items each | sign-off equiv, rtl, r18a, 37dabc7 |
+| Gate-level simulation | 12 runs on both netlists | 24 of 24 pass | sign-off gatesim, r18a, 3666424 |
+| Clock-domain crossings | all listed | 10 of 10 items | sign-off crossings, r18a, 37dabc7 |
+| Setup, slow corner, routed | >= 0 (release target +0.1 ns, goal) | +0.114 ns (`dn0_ready` to a clock gate of the `dn0` skid buffer) | sign-off slack, goals, r18a, 37dabc7 |
+| Setup, typical and fast corners | >= 0 | +1.370 ns, +2.070 ns | sign-off slack, r18a, 37dabc7 |
+| Hold, every corner and mode | >= 0 (goal) | +0.037 ns (fast, a key macro's data input) | sign-off slack, goals, r18a, 37dabc7 |
+| Recovery and removal of the resets | >= 0 | recovery +2.179 ns (core reset at a round-key register, slow), removal +0.302 ns (port reset at a read-data register, fast) | sign-off slack, r18a, 37dabc7 |
+| Clock-pin slew, typical | <= 150 ps (release target 120 ps, goal) | 98.1 ps | sign-off clocks, goals, r18a, 37dabc7 |
+| Port skew | <= 0.5 ns | 0.320 ns (`up_ready`, clocked late on purpose) | sign-off clocks, r18a, 37dabc7 |
+| Clock skew and mean insertion, `clk`, slow |  | 1.008 ns (a key bank's BIST address register is the latest pin, run record r18, section 2); mean 2.149 ns (integration datasheet, section 3) | flow, sign-off clocks, r18a, 37dabc7 |
+| Slew, capacitance and fanout | within Liberty | 0 pins over at every corner and mode; closest a FIFO macro data input at 0.5363 ns against 0.5952 and a FIFO macro output at 61.39 fF against 64 | sign-off electrical, r18a, 37dabc7 |
+| SRAM input slew | at least 5% under the limit at every corner | 9.9% under at slow (0.5363 ns), 14.3% typical, 14.5% fast | make sram-slew, r18a, 37dabc7 |
+| Routing markers, shorts, opens | 0 | 0 | sign-off routing, r18a, 37dabc7 |
+| Antenna | 0 nets | 0 | sign-off antenna, r18a, 37dabc7 |
+| DRC / LVS | clean | clean / clean (the macros are black boxes to the DRC deck) | sign-off drc, lvs, r18a, 37dabc7 |
+| Power at the bounding load | at most release 1.1's 154.0 mW | 145.1 mW | sign-off power, r18a, 37dabc7 |
+| Static IR drop at the bounding load (locked) | <= 1.6% | 1.453% (17.4 mV) VDD, 1.121% VSS | sign-off ir, r18a, 37dabc7 |
+| Peak load (1.25 x BIST, estimate) |  | 168.6 mW, 140.5 mA a rail | make ir-em, r18a, 37dabc7 |
+| Static IR drop at peak | <= 2% (24 mV) | 19.43 mV VDD (1.62%), 15.20 mV VSS | make ir-em, r18a, 37dabc7 |
+| Current density at peak | < 70% of the LEF limit | 0.58 of it (TopVia2, per cut) | make ir-em, r18a, 37dabc7 |
+| TM2.bR spacing / supply taps reachable on TopMetal2 | 0 / 10 of 10 | 0 / 10 of 10 | make tm2-spacing, check-floorplan, r18a, 37dabc7 |
+| Routing rule: no gcell over capacity in the strips and bands | 0 | 0 of 13,248 | make congestion, r18a, 37dabc7 |
+| Scan shift through all chains | every bit | 8 chains, 5,002 flops pass, macros idle | make scan-sim, r18a, 37dabc7 |
+| Flop states after the test-entry reset | every flop at reset but the registers without reset | 0 of 5,002 differ in both cases (81 exempt flops) | make reset-sim, r18a, 37dabc7 |
+| BIST on the final netlist | pass, fault found | pass, stuck cells found in a FIFO macro and a key macro | make bist-sim, r18a, 37dabc7 |
+| No unknown control output after reset | none | none, RTL and final netlist | make xcheck-sim, r18a, 37dabc7 |
+| Hand-off views read back | every view | every view; mean clock-to-output 2.302 ns slow, 1.433 typical, 0.946 fast | make handoff, r18a, 37dabc7 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `signoff run --record` (29 checks, lock compared), in the release run (30 checks, lock and record compared; `runs/r18a_release_excerpt.txt`) and in `make signoff` at the record's commit 0eaaf40 (29 checks, every own script passing, exit 0) | sign-off, r18a, 37dabc7 |
 
 The peak-load figures rest on the macros' Liberty energy for BIST and an
 assumed activity for the workload, so they are estimates. The current
 density is read per cut of each via array, the reading that the check
 judges.
+
+## Release 1.6
+
+Release 1.6 is tagged `v1.6`. It holds revision 4, built by the flow
+from the RTL: the design, flow and constraints of commit 37dabc7, the
+testbench of commit 3666424, the record of run r18a (commit 0eaaf40)
+and the documents of the release. The mend has a test that fails on
+release 1.5 (run record r18, section 1): `test=align` sweeps an early
+frame start across a register disable and a BIST entry of each stream
+and requires `STATUS[3]` set exactly when the word was held. On release
+1.5's regfile it fails at two delays of every stream. Against release
+1.5 (run r16a):
+
+| Item | Release 1.5 (r16a) | Release 1.6 (r18a) |
+|---|---|---|
+| Setup, slow corner | +0.151 ns | +0.114 ns |
+| Hold, worst corner | +0.041 ns | +0.037 ns |
+| Clock-pin slew at typical | 97.3 ps | 98.1 ps |
+| Worst SRAM input slew, slow | 0.5459 ns (8.3% under) | 0.5363 ns (9.9% under) |
+| Port skew | 0.489 ns | 0.320 ns |
+| Mean insertion, `clk`, slow | 2.136 ns | 2.149 ns |
+| Routed skew, `clk`, slow | 0.615 ns | 1.008 ns |
+| Synthesized cells (sign-off) | 46,511 | 46,611 |
+| Cells placed | 48,271 | 49,182 |
+| Cell area | 732,021 um2 | 740,028 um2 |
+| Utilization after repair | 0.481 | 0.483 |
+| Power at the bounding load | 145.2 mW | 145.1 mW |
+| Static IR drop, VDD | 1.453% | 1.453% |
+| Static IR drop at peak, VDD | 19.48 mV | 19.43 mV |
 
 ## Release 1.5
 
@@ -261,14 +292,20 @@ release 1.0 to 1.1 in the run records r11 and r12.
 
 ## Open items
 
-- Mean insertion is 2.136 ns at the slow corner against the aim of
-  about 2.0 ns (integration datasheet, section 3), and the routed skew of
-  `clk` 0.615 ns, of which `up_ready`'s late clock is the top (release
-  1.2: 0.355 ns).
-- Port skew is 0.489 ns against 0.5, so `up_ready`'s clock has 0.011 ns
-  left. A later clock there would need the input path from `dn0_ready`
-  and `dn1_ready` shortened instead.
-- The worst key macro output load is 61.96 fF against 64.
+- Mean insertion is 2.149 ns at the slow corner against the aim of
+  about 2.0 ns (integration datasheet, section 3). The routed skew of
+  `clk` is 1.008 ns (release 1.2: 0.355 ns). Key bank 1's macros and the
+  key banks' BIST address registers are clocked late, because a delay
+  buffer of the tree (sg13g2_buf_2) drives 1,043 um of wire to the
+  bank's macro clock buffer, and the bank's macro clock moved from 1.689
+  ns at the tree stage to 2.350 ns after routing (run record r18,
+  section 2). The routed repair's hold buffers closed the hold misses
+  that this caused at the bank's macro inputs (173 hold buffers, against
+  63 in release 1.5).
+- Port skew is 0.320 ns against 0.5 (`up_ready`). The worst setup path
+  at the slow corner is the input path from `dn0_ready` to a clock gate
+  of the `dn0` skid buffer (+0.114 ns), where the flow read +0.130 ns.
+- The worst macro output load is 61.39 fF against 64 (a FIFO macro).
 - Continuous integration runs near the aim of about 20 min, and its
   length follows global placement's run time: `.ci/run` on a clean
   clone with an empty environment passed in 15 min 55 s at 9148b63,
@@ -284,19 +321,21 @@ stages (review row D4, rtl check), both macro wrappers share one BIST data
 module (review row D5, equivalence proof), and, after release 1.0, each
 wrapper registers its BIST lines and stages its compare (review row D6,
 reviewed before it was built, covered by `test=bist_faults`). Revisions
-1, 2 and 3 changed the RTL afterwards, each with its tests (specification,
+1 to 4 changed the RTL afterwards, each with its tests (specification,
 section 11).
 
 ## Known weaknesses
 
-- Mutants that survive the bench, within the bars: on revision 3's RTL
-  (run r16a) 29 of 30 and 18 of 20 are caught, as on revision 2. The survivors are the
-  reset term of a FIFO capture-register clock-gate enable (it changes
-  only what a capture register holds in test mode, which no port shows
-  before the chains exist), the key expander's busy flag (STATUS reads a
-  separate loading flag that covers the same cycles, so no port shows
-  it), and the missing reset of the fuse constant words, which key
-  loading hides until all four words are captured. The first could be
+- Mutants that survive the bench, within the bars: on revision 4's RTL
+  (run r18a) 30 of 30 and 18 of 20 are caught. The missing reset of the
+  fuse constant words, which survived on revision 3 (key loading hides
+  it until all four words are captured), was drawn again and set aside
+  by the command's rule this time, and another mutant drawn in its
+  place. No test was written against it. The control survivors are the reset term of a FIFO capture-register
+  clock-gate enable (it changes only what a capture register holds in
+  test mode, which no port shows before the chains exist) and the key
+  expander's busy flag (STATUS reads a separate loading flag that covers
+  the same cycles, so no port shows it). The first could be
   seen only by a bench that looks inside the block, which the sign-off
   bench rules exclude. Release 1.2's run (r13b) caught 30 of 30 and 18
   of 20.
@@ -318,14 +357,20 @@ section 11).
   every run but the restart after test mode, and no run resets the core
   during a load. In that restart `test_mode` always rises before the
   first falling edge of `fuse_ack` after the capture.
-- The placement stage leaves one buffer without a load (`place16349`,
-  sg13g2_buf_1 on a round-unit loop register, present from placement in
-  run r16a); it is in the signed-off layout and costs one cell and one
-  input load.
+- The disable sweep of `test=align` finds release 1.5's fault at only
+  two delays of each stream, and it fails a stream for which no early
+  frame start was held, so a block that took the state after the
+  disable at every delay, which the interface allows between `reg_req`
+  and `reg_ack`, would fail it. Its BIST trials read `STATUS` during the
+  run and end it with a core reset, so `STATUS` after `bist_done` is not
+  read there. Two of its checks were never seen to fail: both links
+  taking the word at different edges, and a latency below 4. The twelve
+  bench runs now take 45 to 48 s on a loaded machine, over the 40 s at
+  which sign-off notes that gate-level simulation and mutants slow down.
 - `make reset-sim` is a zero-delay, two-state simulation; recovery and
   removal of the new reset loads are judged by sign-off's timing, not by
   the simulation.
-- Branches not covered by the bench (run r16a): test mode after the
+- Branches not covered by the bench (run r18a): test mode after the
   fuse constant is loaded (`rtl/hrc_fuse_loader.sv:44`, else), the word
   counter held at its maximum (`rtl/hrc_datapath.sv:153`) and the BIST
   controller's default state (`rtl/hrc_mbist.sv:158`).
