@@ -667,9 +667,10 @@ state of the core's read-data register changes.
 
 Revisions 2 to 4 keep the registers of revision 1, and ``REVISION``
 reads the revision number. Revision 4 differs from revision 1 in the
-three details of the RTL below. Revision 3 sets ``STATUS[3]`` from the
-stream's enable rather than its registered state, and revision 2 has
-the core reset of the third detail and breaks two rules in the other
+three details of the RTL below. Revision 3 differs from revision 4
+only in setting ``STATUS[3]`` from the stream's enable rather than its
+registered state, as every earlier revision does. Revision 2 has the
+core reset of the third detail and breaks two more rules in the other
 two. Section 5.4 of the interface document lists the rules that each
 revision breaks.
 

@@ -150,3 +150,13 @@ clock-gate clone of the ``dn0`` skid buffer, where the flow read
 port paths. ``up_ready`` is clocked 0.320 ns after the mean, and its
 setup at D kept 0.415 ns in the flow, so the last stage added no stage
 to its clock.
+
+4. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of 0987f8c, with an empty environment and
+no other run on the machine, passed 4 of 4 steps in 1,101 s (18 min 21
+s), with global placement at 917 s. ``signoff-ci`` passed design, bench,
+coverage and mutants, with the two control survivors above (its lock
+check is N/A in a clone without the lock folder beside it), and
+``make bench-units`` passed 12 of 12 runs at ``ROUND_UNITS`` 3.

@@ -308,10 +308,11 @@ release 1.0 to 1.1 in the run records r11 and r12.
 - The worst macro output load is 61.39 fF against 64 (a FIFO macro).
 - Continuous integration runs near the aim of about 20 min, and its
   length follows global placement's run time: `.ci/run` on a clean
-  clone with an empty environment passed in 15 min 55 s at 9148b63,
-  with `make bench-units`, and no other run on the machine (global
-  placement 780 s, run record r17), but in 23 min 20 s at 017b55a on an
-  idle machine (global placement 1,142 s, run record r15).
+  clone with an empty environment and no other run on the machine
+  passed 4 of 4 steps in 18 min 21 s at 0987f8c (global placement
+  917 s, run record r18), in 15 min 55 s at 9148b63 (global placement
+  780 s, run record r17) and in 23 min 20 s at 017b55a (global
+  placement 1,142 s, run record r15).
 - Sizing for power at global route lost the 0.1 ns setup margin in a
   trial and is not in the flow.
 
